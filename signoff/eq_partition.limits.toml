@@ -1,0 +1,38 @@
+kind = "block"
+kit = "asap7"
+cells = 82000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "bist"]
+period_ns = 0.678
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "bist"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[limits]
+ir_drop_pct = 0.8
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x128 = 2.8, fakeram7_64x256 = 2.2 }
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
