@@ -1,0 +1,11 @@
+=========
+Rewa-EQ
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,199 @@
+===========================
+Rewa-EQ integration notes
+===========================
+
+Rewa-EQ is delivered as one hardened block, ``rewa_eq``, with its eight ``eq_partition`` copies
+already placed and routed inside it. The chip sees one rectangle of about 820 x 410 um (the
+measured outline replaces this figure at RTL freeze) with tone and channel pins on the west edge,
+LLR pins on the east edge, and clock, ring, TAP and scan pins on the north edge. Port behaviour is
+specified in Rewa-EQ interface. This note covers what the chip needs to place, time, power and test
+the block.
+
+Hand-off views
+==============
+
+The Makefile builds every view from the signed-off databases, so a clean checkout reproduces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - GDS
+     - ``rewa_eq`` with the partitions and all 72 macros merged in, ASAP7 layers
+   * - LEF
+     - abstract of ``rewa_eq``, pins on their edges, routing blockage on M1 to M7, supply pins on M9
+   * - Liberty
+     - one timing model per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written from the
+       routed top with its partitions
+   * - netlist
+     - the final Verilog netlist of the top and of ``eq_partition``, with scan stitched
+   * - SPEF
+     - parasitics per corner for the top and for ``eq_partition``, to read with ``-path`` for each
+       instance in flat timing
+   * - SDC
+     - one file per mode (func, bist and shift), the clocks and port budgets below, in ps and fF
+
+The macros' Liberty is typical only, so the SS and FF models carry a 10% derate on the macro paths
+and their figures are estimates.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func and bist
+     - shift
+     - Relation
+   * - ``core_clk``
+     - 1474.56 MHz (0.678 ns)
+     - 100 MHz (10 ns)
+     - 12 times the 122.88 Msps sample rate
+   * - ``ring_clk``
+     - 125 MHz (8 ns)
+     - 100 MHz (10 ns)
+     - asynchronous to ``core_clk`` in func and bist, the same tester edge in shift
+   * - ``tck``
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+     - asynchronous to both in every mode
+
+The block's budgets assume 20 ps of setup and 8 ps of hold uncertainty at the pins and count from the
+mean clock arrival at the port registers. Every crossing between the clocks is inside the block
+behind synchronizers, so the chip needs no constraint between them.
+
+Resets
+======
+
+All three resets are active low and asynchronous at the pins, and the block synchronizes
+``core_rst_n`` and ``ring_rst_n`` itself. The chip must hold each of these two low for at least 16
+cycles of its clock with the clock running. The resets are independent and may come in any order.
+A sensible power-up order is the following:
+
+1. Assert all three resets and start ``core_clk`` and ``ring_clk``.
+2. Release ``ring_rst_n`` and ``core_rst_n``. The core ports open seven core cycles later, which is
+   seen as ``ch_ready`` rising.
+3. Release ``trst_n`` with ``tms`` held high.
+4. Write the settings over the ring (a broadcast frame reaches all partitions), load the channels,
+   and start the tones with ``tone_first``.
+
+``trst_n`` resets the TAP asynchronously and works with ``tck`` stopped, so a handset that leaves
+``tck`` idle can keep ``trst_n`` low and the TAP stays harmless. The other resets may be asserted
+alone at any time. What each does is given in Rewa-EQ interface, section Resets at the ports.
+
+Port budgets
+============
+
+Each budget is the share of the period that the chip takes outside the block. Inputs are taken as
+driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside (period minus outside minus 20 ps)
+     - Reason
+   * - ``tone_*``
+     - ``core_clk``
+     - 270 ps
+     - 388 ps
+     - tone source beside the block
+   * - ``ch_*``, both ways
+     - ``core_clk``
+     - 340 ps
+     - 318 ps
+     - the channel estimator sits farther away
+   * - ``llr_*``
+     - ``core_clk``
+     - 305 ps
+     - 353 ps
+     - decoder input
+   * - ``ring_*``
+     - ``ring_clk``
+     - 3.2 ns (40%)
+     - 4.78 ns
+     -
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 16 ns (40%)
+     - 24 ns
+     -
+   * - ``tdo``
+     - ``tck``, falling edge
+     - 16 ns (40%)
+     - 4 ns after the falling edge
+     - launched on the falling edge
+   * - every other port, and all ports in shift
+     - its clock
+     - 40%
+     - 60% less 20 ps
+     -
+
+Every port of both levels is registered next to its pin, so the block adds no combinational path
+between its ports. The partitions give their ports 400 ps outside at the top's spine, and flat
+timing across both levels confirms the split.
+
+Power and bumps
+===============
+
+The block takes its supply from bumps on a 50 um array over its whole area, VDD and VSS
+alternating, 64 of each over 820 x 410 um. The top's grid uses M8 and M9 and lands on the
+partitions' M6 straps through M7. The chip's bump array must line up with the block's grid at the
+50 um pitch.
+
+Static drop is signed off at SS with the activity of the workload run, 1.6% at the top and 0.8% in
+each partition, which together meet the specification's limit of 3% at 1.25 times that power. The
+macros count 2.8 mW for each 256x128 and 2.2 mW for each 64x256, 187 mW for the 72 macros. The
+total power of the workload run is recorded with the sign-off results.
+
+Test access
+===========
+
+Scan has 83 chains (``SCAN_CHAINS``), ten in each partition and three at the top, shifted at
+100 MHz with ``scan_en`` and ``test_mode`` high. No chain holds more than 1,200 flops and every chain
+is within 5% of the longest. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, with chains 0 to
+79 in partition k div 10 and chains 80 to 82 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Flops per chain
+   * - 0 to 79
+     - ten per partition
+     - given in the chain map
+   * - 80 to 82
+     - top
+     - given in the chain map
+
+The chain map also lists the flops left off the chains (the reset synchronizers and the TAP) with the
+reason. The SDFHx1 flops have only a QN output, so a chain inverts where it holds an odd number of
+them.
+
+Memory BIST runs through the TAP on all 72 macros at once. The tester loads MBIST_CTRL with 0 and
+then 1, polls MBIST_STATUS until the eight done bits are set, reads the 72 fail bits, and loads
+MBIST_CTRL with 0 again. The steps and the bit map are in Rewa-EQ interface, section TAP. The IDCODE
+is 0x1EA01001.
+
+Checks
+======
+
+Sign-off is the installed ``signoff`` command with one configuration per level:
+
+.. code-block:: sh
+
+   signoff run signoff/eq_partition.toml
+   signoff run signoff/rewa_eq.toml
+
+The partition must pass before the top, because the top reads its views. ``make signoff`` rebuilds
+both levels from a clean checkout to GDS and runs these two and the project's own checks: the
+floorplan and scan check, flat timing across both levels, the shift simulation through every chain
+and the MBIST fault test. The block is signed off when both levels give ``SIGNOFF PASS`` and those
+checks pass. Open items stand in ``signoff/pending`` with their figures until then.
