@@ -1,0 +1,186 @@
+# Flat timing of rewa_eq with the partition's netlist and parasitics in every copy
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc stop {summary message} {
+  puts $summary "FAIL: $message"
+  close $summary
+  exit 1
+}
+
+set corner [setting FLAT_CORNER SS]
+set mode [setting FLAT_MODE func]
+set top_dir [setting FLAT_TOP build/signoff/rewa_eq]
+set partition_dir [setting FLAT_PARTITION build/signoff/eq_partition]
+set top_netlist [setting FLAT_TOP_NETLIST $top_dir/layout/final.v]
+set partition_netlist [setting FLAT_PARTITION_NETLIST $partition_dir/layout/final.v]
+set top_spef [setting FLAT_TOP_SPEF $top_dir/parasitics/$corner.spef]
+set partition_spef [setting FLAT_PARTITION_SPEF $partition_dir/parasitics/$corner.spef]
+set no_parasitics [setting FLAT_NO_PARASITICS 0]
+set out [setting FLAT_OUT build/checks/flat_timing]
+set path_count 10
+
+file mkdir $out
+set summary_file $out/${mode}_$corner.txt
+set summary [open $summary_file w]
+puts $summary "flat timing of rewa_eq, mode $mode, corner $corner"
+
+# Kit Liberty of the corner, every threshold, and the macros' typical view
+if {$corner ni {SS FF}} {
+  stop $summary "corner $corner is neither SS nor FF"
+}
+set lib_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
+set libs {}
+foreach vt {R L SL} {
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+  }
+}
+lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+
+# Missing inputs
+set sdc constraints/rewa_eq_$mode.sdc
+set missing {}
+foreach file [concat $libs [list $top_netlist $partition_netlist $sdc]] {
+  if {![file exists $file]} {
+    lappend missing $file
+  }
+}
+set parasitics 1
+foreach file [list $top_spef $partition_spef] {
+  if {![file exists $file]} {
+    if {$no_parasitics} {
+      set parasitics 0
+    } else {
+      lappend missing $file
+    }
+  }
+}
+if {[llength $missing] > 0} {
+  foreach file $missing {
+    puts $summary "missing: $file"
+  }
+  stop $summary "[llength $missing] inputs missing"
+}
+
+# Design
+foreach lib $libs {
+  read_liberty $lib
+}
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design rewa_eq
+
+set partitions [get_cells -filter "ref_name == eq_partition"]
+puts $summary "partition copies: [llength $partitions]"
+if {[llength $partitions] != 8} {
+  stop $summary "the top holds [llength $partitions] copies of eq_partition, not 8"
+}
+
+# Parasitics and constraints
+# The SDC sets port budgets against the mean clock arrival, which needs the
+# wires, so the SPEF comes first. Its loads are then read again, because a
+# set_load after the SPEF is otherwise timed without it.
+proc read_parasitics {top_spef partition_spef partitions} {
+  read_spef $top_spef
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $partition_spef
+  }
+}
+
+if {$parasitics} {
+  read_parasitics $top_spef $partition_spef $partitions
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_parasitics $top_spef $partition_spef $partitions
+  puts $summary "parasitics: $top_spef, and $partition_spef in each copy"
+  with_output_to_variable annotation {
+    report_parasitic_annotation
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop $summary "the parasitic annotation could not be read"
+  }
+  puts $summary "parasitics: $unannotated drivers unannotated"
+} else {
+  read_sdc $sdc
+  puts $summary "parasitics: none, so wires are not timed and clocks are ideal (FLAT_NO_PARASITICS)"
+}
+
+# The macros have a typical view only, so they carry a wider derate.
+set macros [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -cell_delay -early 0.90 $macros
+set_timing_derate -cell_delay -late 1.10 $macros
+
+# Worst slack per clock
+set negative 0
+puts $summary ""
+puts $summary [format "%-10s %12s %12s" clock setup_ns hold_ns]
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  set row [format "%-10s" $name]
+  foreach delay {max min} {
+    set ends [find_timing_paths -path_delay $delay -to $clock -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      append row [format " %12s" none]
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    append row [format " %12.4f" [expr {$slack / 1000.0}]]
+    if {$slack < 0} {
+      set negative 1
+    }
+  }
+  puts $summary $row
+}
+
+# Worst paths across a partition boundary
+set boundary [get_pins -of_objects $partitions]
+foreach delay {max min} {
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  puts $summary ""
+  puts $summary "worst $check paths across a partition boundary"
+  set ends [find_timing_paths -path_delay $delay -through $boundary \
+    -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+  foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
+    set slack [get_property $end slack]
+    set from [get_full_name [get_property $end startpoint]]
+    set to [get_full_name [get_property $end endpoint]]
+    puts $summary [format "%10.4f  %s -> %s" [expr {$slack / 1000.0}] $from $to]
+    if {$slack < 0} {
+      set negative 1
+    }
+  }
+}
+report_checks -path_delay max -through $boundary -group_path_count 3 -format full_clock_expanded > $out/${mode}_${corner}_setup_paths.txt
+report_checks -path_delay min -through $boundary -group_path_count 3 -format full_clock_expanded > $out/${mode}_${corner}_hold_paths.txt
+
+# Verdict
+# A net without parasitics is timed as a bare pin load, which hides a wrong
+# SPEF or path, so any such net fails the check.
+puts $summary ""
+set failed 0
+if {$negative} {
+  puts $summary "FAIL: negative slack"
+  set failed 1
+}
+if {$parasitics && $unannotated > 0} {
+  puts $summary "FAIL: $unannotated drivers have no parasitics"
+  set failed 1
+}
+if {!$failed} {
+  if {$parasitics} {
+    puts $summary "PASS"
+  } else {
+    puts $summary "PASS without parasitics, which is no sign-off figure"
+  }
+}
+close $summary
+exit $failed
