@@ -1,0 +1,5 @@
+# eq_partition memory BIST mode
+
+# BIST runs the march on the functional clocks with the same mode pins, so it
+# takes the functional constraints as they are.
+source constraints/eq_partition_func.sdc

@@ -1,0 +1,13 @@
+# eq_partition crossings between the ring and core clocks
+
+# Both crossings go through two-flop synchronizers or are qualified by one, so
+# each is bounded to one core cycle, which keeps a word settled before its
+# synchronized flag, and has no hold check.
+
+# Ring request, header and write data into the core registers
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 678
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Acknowledge, read data and the core reset state back to the ring node
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 678
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

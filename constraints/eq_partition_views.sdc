@@ -1,0 +1,6 @@
+# eq_partition constraints for writing its timing views
+
+# The views take the layout's constraints without input drivers, so every
+# port, scan_en and test_mode too, gets its arcs.
+set port_drivers 0
+source constraints/eq_partition.sdc
