@@ -1,0 +1,737 @@
+// One column of the array: a pipelined complex multiply-accumulate with the working registers
+// of one tone (channel, received vector, matrix under inversion, filtered and estimated vectors,
+// gains and LLRs). An instruction selects the operands in the cycle it arrives, the four real
+// products are formed in the next, the accumulator adds them in the third, and in the fourth the
+// rounded and limited result is written back, so a result can be used four cycles after its op.
+
+module mac_lane
+  import partition_pkg::*;
+(
+  input  logic               clock,
+  input  logic               reset_n,
+  input  lane_instruction_t  instruction_in,
+  input  logic [383:0]       channel_word,
+  input  logic [255:0]       vector_word,
+  input  logic [17:0]        recip_result,
+  input  logic [15:0]        noise_var,
+  input  logic [15:0]        llr_scale,
+  output logic [23:0]        recip_request_value,
+  output logic               error_valid,
+  output logic [1:0]         error_antenna,
+  output logic [35:0]        error_value,
+  output logic [31:0]        error_decision,
+  output logic               inverse_write,
+  output logic [511:0]       inverse_data,
+  output logic               vector_write,
+  output logic [255:0]       vector_data
+);
+
+  localparam logic signed [17:0] MAX18 = 18'sd131071;
+
+  // Local copy of the instruction, so that its decode starts at a register inside the lane. Its
+  // operand fields are read through the one-hot copies below.
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_instruction_t instruction;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      instruction <= '0;
+    end else begin
+      instruction <= instruction_in;
+    end
+  end
+  localparam logic signed [17:0] MIN18 = -18'sd131072;
+
+  // Working registers
+  logic signed [11:0] channel_i [16];
+  logic signed [11:0] channel_q [16];
+  logic signed [15:0] received_i [4];
+  logic signed [15:0] received_q [4];
+  logic signed [17:0] matrix_i [16];
+  logic signed [17:0] matrix_q [16];
+  logic signed [17:0] filtered_i [4];
+  logic signed [17:0] filtered_q [4];
+  logic signed [17:0] estimate_i [4];
+  logic signed [17:0] estimate_q [4];
+  logic signed [23:0] bias [4];
+  logic signed [17:0] reliability [4];
+  logic        [17:0] gain [4];
+  logic        [17:0] inverse_gain [4];
+  logic        [17:0] pivot;
+  logic signed [17:0] distance_i;
+  logic signed [17:0] distance_q;
+  logic [191:0]       llr;
+  logic [31:0]        decision;
+  logic [31:0]        previous_decision;
+  logic               tone_parity;
+
+  // Inverse in 16-bit form
+  logic signed [15:0] inverse_i [16];
+  logic signed [15:0] inverse_q [16];
+
+  function automatic logic signed [15:0] to_inverse(input logic signed [17:0] value);
+    logic signed [16:0] rounded;
+    rounded = 17'((19'(value) + 19'sd2) >>> 2);
+    if (rounded > 17'sd32767) begin
+      return 16'sd32767;
+    end else if (rounded < -17'sd32768) begin
+      return -16'sd32768;
+    end
+    return rounded[15:0];
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      inverse_i[e] = to_inverse(matrix_i[e]);
+      inverse_q[e] = to_inverse(matrix_q[e]);
+      inverse_data[32*e +: 32] = {inverse_i[e], inverse_q[e]};
+    end
+  end
+
+  // Reference symbols of the pass-one decisions
+  function automatic logic signed [13:0] symbol(input logic [3:0] level);
+    logic signed [5:0] odd;
+    odd = $signed({1'b0, level, 1'b0}) - 6'sd15;
+    return 14'(odd * 14'sd314);
+  endfunction
+
+  // Operand selection
+  // Every candidate has its own select register, decoded from the incoming instruction, so each
+  // select drives only the bits of one candidate and the multiplexers are plain AND-OR trees.
+  typedef struct packed {
+    logic [15:0] channel;
+    logic [15:0] matrix;
+    logic [15:0] inverse;
+    logic [15:0] inverse_diagonal;
+    logic [3:0]  estimate;
+    logic [3:0]  bias;
+    logic [3:0]  reliability;
+    logic        distance;
+  } a_select_t;
+
+  typedef struct packed {
+    logic [15:0] channel;
+    logic [3:0]  received;
+    logic [15:0] matrix;
+    logic        pivot;
+    logic [3:0]  filtered;
+    logic [3:0]  gain;
+    logic [3:0]  inverse_gain;
+    logic [3:0]  reliability;
+    logic [3:0]  decision;
+    logic        noise;
+    logic        llr_scale;
+    logic        constellation;
+    logic        one;
+  } b_select_t;
+
+  typedef struct packed {
+    logic [15:0] matrix;
+    logic        noise;
+    logic [3:0]  received;
+  } c_select_t;
+
+  a_select_t a_select;
+  b_select_t b_select;
+  c_select_t c_select;
+
+  function automatic logic [15:0] one_hot16(input logic enable, input logic [3:0] index);
+    return enable ? 16'(1) << index : '0;
+  endfunction
+
+  function automatic logic [3:0] one_hot4(input logic enable, input logic [1:0] index);
+    return enable ? 4'(1) << index : '0;
+  endfunction
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      a_select <= '0;
+      b_select <= '0;
+      c_select <= '0;
+    end else begin
+      a_select.channel <= one_hot16(instruction_in.a_source == A_CHANNEL, instruction_in.a_index);
+      a_select.matrix <= one_hot16(instruction_in.a_source == A_MATRIX, instruction_in.a_index);
+      a_select.inverse <= one_hot16(instruction_in.a_source == A_INVERSE, instruction_in.a_index);
+      a_select.inverse_diagonal <= one_hot16(instruction_in.a_source == A_INVERSE_DIAGONAL,
+                                             instruction_in.a_index);
+      a_select.estimate <= one_hot4(instruction_in.a_source == A_ESTIMATE, instruction_in.a_index[1:0]);
+      a_select.bias <= one_hot4(instruction_in.a_source == A_BIAS, instruction_in.a_index[1:0]);
+      a_select.reliability <= one_hot4(instruction_in.a_source == A_RELIABILITY, instruction_in.a_index[1:0]);
+      a_select.distance <= instruction_in.a_source == A_DISTANCE;
+      b_select.channel <= one_hot16(instruction_in.b_source == B_CHANNEL, instruction_in.b_index);
+      b_select.received <= one_hot4(instruction_in.b_source == B_RECEIVED, instruction_in.b_index[1:0]);
+      b_select.matrix <= one_hot16(instruction_in.b_source == B_MATRIX, instruction_in.b_index);
+      b_select.pivot <= instruction_in.b_source == B_PIVOT;
+      b_select.filtered <= one_hot4(instruction_in.b_source == B_FILTERED, instruction_in.b_index[1:0]);
+      b_select.gain <= one_hot4(instruction_in.b_source == B_GAIN, instruction_in.b_index[1:0]);
+      b_select.inverse_gain <= one_hot4(instruction_in.b_source == B_INVERSE_GAIN, instruction_in.b_index[1:0]);
+      b_select.reliability <= one_hot4(instruction_in.b_source == B_RELIABILITY, instruction_in.b_index[1:0]);
+      b_select.decision <= one_hot4(instruction_in.b_source == B_DECISION, instruction_in.b_index[1:0]);
+      b_select.noise <= instruction_in.b_source == B_NOISE;
+      b_select.llr_scale <= instruction_in.b_source == B_LLR_SCALE;
+      b_select.constellation <= instruction_in.b_source == B_CONSTELLATION;
+      b_select.one <= instruction_in.b_source == B_ONE;
+      c_select.matrix <= one_hot16(instruction_in.preload == P_MATRIX, instruction_in.destination_index);
+      c_select.noise <= instruction_in.preload == P_NOISE;
+      c_select.received <= one_hot4(instruction_in.preload == P_RECEIVED, instruction_in.destination_index[1:0]);
+    end
+  end
+
+  logic signed [17:0] a_i, a_q, b_i, b_q, c_i, c_q;
+  logic signed [17:0] limited_bias [4];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      // Above 4096 the reliability saturates, so the bias is limited to keep the product in range.
+      limited_bias[l] = bias[l] > 24'sd4096 ? 18'sd4096 : bias[l][17:0];
+    end
+
+    a_i = {18{a_select.distance}} & distance_i;
+    a_q = {18{a_select.distance}} & distance_q;
+    b_i = ({18{b_select.pivot}} & pivot)
+        | ({18{b_select.noise}} & {2'b00, noise_var})
+        | ({18{b_select.llr_scale}} & {2'b00, llr_scale})
+        | ({18{b_select.constellation}} & 18'sd53405)
+        | ({18{b_select.one}} & 18'sd4096);
+    b_q = '0;
+    c_i = {18{c_select.noise}} & {2'b00, noise_var};
+    c_q = '0;
+    for (int e = 0; e < 16; e++) begin
+      a_i |= ({18{a_select.channel[e]}} & 18'(channel_i[e]))
+           | ({18{a_select.matrix[e]}} & matrix_i[e])
+           | ({18{a_select.inverse[e] | a_select.inverse_diagonal[e]}} & 18'(inverse_i[e]));
+      a_q |= ({18{a_select.channel[e]}} & 18'(channel_q[e]))
+           | ({18{a_select.matrix[e]}} & matrix_q[e])
+           | ({18{a_select.inverse[e]}} & 18'(inverse_q[e]));
+      b_i |= ({18{b_select.channel[e]}} & 18'(channel_i[e]))
+           | ({18{b_select.matrix[e]}} & matrix_i[e]);
+      b_q |= ({18{b_select.channel[e]}} & 18'(channel_q[e]))
+           | ({18{b_select.matrix[e]}} & matrix_q[e]);
+      c_i |= {18{c_select.matrix[e]}} & matrix_i[e];
+      c_q |= {18{c_select.matrix[e]}} & matrix_q[e];
+    end
+    for (int l = 0; l < 4; l++) begin
+      a_i |= ({18{a_select.estimate[l]}} & estimate_i[l])
+           | ({18{a_select.bias[l]}} & limited_bias[l])
+           | ({18{a_select.reliability[l]}} & reliability[l]);
+      a_q |= {18{a_select.estimate[l]}} & estimate_q[l];
+      b_i |= ({18{b_select.received[l]}} & 18'(received_i[l]))
+           | ({18{b_select.filtered[l]}} & filtered_i[l])
+           | ({18{b_select.gain[l]}} & gain[l])
+           | ({18{b_select.inverse_gain[l]}} & inverse_gain[l])
+           | ({18{b_select.reliability[l]}} & reliability[l])
+           | ({18{b_select.decision[l]}} & 18'(symbol(decision[8*l+4 +: 4])));
+      b_q |= ({18{b_select.received[l]}} & 18'(received_q[l]))
+           | ({18{b_select.filtered[l]}} & filtered_q[l])
+           | ({18{b_select.decision[l]}} & 18'(symbol(decision[8*l +: 4])));
+      c_i |= {18{c_select.received[l]}} & 18'(received_i[l]);
+      c_q |= {18{c_select.received[l]}} & 18'(received_q[l]);
+    end
+  end
+
+  // Operand stage
+  typedef struct packed {
+    logic         valid;
+    logic         first;
+    logic         last;
+    logic         negate_ii;
+    logic         negate_qq;
+    logic         negate_iq;
+    logic         negate_qi;
+    preload_t     preload;
+    shift_t       shift;
+    range_t       out_range;
+    logic         at_least_one;
+    destination_t destination;
+    logic [3:0]   destination_index;
+    logic         mirror;
+    logic         recip_request;
+    logic         tone_parity;
+  } stage_t;
+
+  stage_t stage1, stage2, stage3;
+  logic signed [17:0] op_a_i, op_a_q, op_b_i, op_b_q, op_c_i, op_c_q;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      stage1 <= '0;
+    end else begin
+      stage1.valid <= instruction.issue;
+      stage1.first <= instruction.first;
+      stage1.last <= instruction.last;
+      stage1.negate_ii <= instruction.negate;
+      stage1.negate_qq <= instruction.negate ^ ~(instruction.a_conj ^ instruction.b_conj);
+      stage1.negate_iq <= instruction.negate ^ instruction.b_conj;
+      stage1.negate_qi <= instruction.negate ^ instruction.a_conj;
+      stage1.preload <= instruction.preload;
+      stage1.shift <= instruction.shift;
+      stage1.out_range <= instruction.out_range;
+      stage1.at_least_one <= instruction.at_least_one;
+      stage1.destination <= instruction.destination;
+      stage1.destination_index <= instruction.destination_index;
+      stage1.mirror <= instruction.mirror;
+      stage1.recip_request <= instruction.recip_request;
+      stage1.tone_parity <= tone_parity;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (instruction.issue) begin
+      op_a_i <= a_i;
+      op_a_q <= a_q;
+      op_b_i <= b_i;
+      op_b_q <= b_q;
+      op_c_i <= c_i;
+      op_c_q <= c_q;
+    end
+  end
+
+  // Product stages
+  // Each real product is reduced from its 18 Baugh-Wooley rows (no row needs sign extension) to
+  // four rows by full adders in the first stage; the second stage reduces them to two and adds
+  // those, and the accumulate stage adds or subtracts the two products that form I and Q.
+  localparam int ACC = 40;
+
+  typedef logic [35:0] row_t;
+
+  function automatic row_t [3:0] product_rows(input logic [17:0] a, input logic [17:0] b);
+    row_t rows [18];
+    row_t sum_row, carry_row;
+    int count;
+    for (int j = 0; j < 18; j++) begin
+      rows[j] = '0;
+    end
+    for (int j = 0; j < 17; j++) begin
+      for (int i = 0; i < 17; i++) begin
+        rows[j][i+j] = a[i] & b[j];
+      end
+      rows[j][j+17] = ~(a[17] & b[j]);
+    end
+    for (int i = 0; i < 17; i++) begin
+      rows[17][i+17] = ~(a[i] & b[17]);
+    end
+    rows[17][34] = a[17] & b[17];
+    // Constants that complete the inverted terms
+    rows[0][18] = 1'b1;
+    rows[17][35] = 1'b1;
+    count = 18;
+    while (count > 4) begin
+      int groups;
+      int out_count;
+      groups = count / 3;
+      out_count = 0;
+      for (int g = 0; g < groups; g++) begin
+        sum_row = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        carry_row = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+        rows[out_count] = sum_row;
+        rows[out_count+1] = carry_row;
+        out_count += 2;
+      end
+      for (int r = 3 * groups; r < count; r++) begin
+        rows[out_count] = rows[r];
+        out_count += 1;
+      end
+      count = out_count;
+    end
+    return {rows[3], rows[2], rows[1], rows[0]};
+  endfunction
+
+  // Four rows to two: two levels of full adders
+  function automatic row_t [1:0] final_rows(input row_t [3:0] rows);
+    row_t sum_row, carry_row, second_sum, second_carry;
+    sum_row = rows[0] ^ rows[1] ^ rows[2];
+    carry_row = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    second_sum = sum_row ^ carry_row ^ rows[3];
+    second_carry = ((sum_row & carry_row) | (sum_row & rows[3]) | (carry_row & rows[3])) << 1;
+    return {second_carry, second_sum};
+  endfunction
+
+  row_t [3:0] rows_ii, rows_qq, rows_iq, rows_qi;
+  row_t [1:0] pair_ii, pair_qq, pair_iq, pair_qi;
+  logic signed [17:0] middle_c_i, middle_c_q;
+  // The result stage reads only the destination fields of the stage record.
+  /* verilator lint_off UNUSEDSIGNAL */
+  stage_t stage4;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      stage2 <= '0;
+    end else begin
+      stage2 <= stage1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (stage1.valid) begin
+      rows_ii <= product_rows(op_a_i, op_b_i);
+      rows_qq <= product_rows(op_a_q, op_b_q);
+      rows_iq <= product_rows(op_a_i, op_b_q);
+      rows_qi <= product_rows(op_a_q, op_b_i);
+      middle_c_i <= op_c_i;
+      middle_c_q <= op_c_q;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      stage3 <= '0;
+    end else begin
+      stage3 <= stage2;
+    end
+  end
+
+  // Start value of the accumulator, and subtracted products inverted (their ones are added in
+  // the accumulate stage), both formed here to keep the accumulate stage to one sum.
+  logic signed [ACC-1:0] round_constant;
+  logic signed [ACC-1:0] base_i, base_q;
+  logic signed [ACC-1:0] start_i, start_q;
+  logic signed [ACC-1:0] term_ii, term_qq, term_iq, term_qi;
+  logic signed [ACC-1:0] accumulator_i, accumulator_q;
+  logic signed [35:0]    sum_ii, sum_qq, sum_iq, sum_qi;
+
+  assign pair_ii = final_rows(rows_ii);
+  assign pair_qq = final_rows(rows_qq);
+  assign pair_iq = final_rows(rows_iq);
+  assign pair_qi = final_rows(rows_qi);
+  assign sum_ii = pair_ii[0] + pair_ii[1];
+  assign sum_qq = pair_qq[0] + pair_qq[1];
+  assign sum_iq = pair_iq[0] + pair_iq[1];
+  assign sum_qi = pair_qi[0] + pair_qi[1];
+
+  always_ff @(posedge clock) begin
+    if (stage2.valid) begin
+      term_ii <= ACC'(sum_ii) ^ {ACC{stage2.negate_ii}};
+      term_qq <= ACC'(sum_qq) ^ {ACC{stage2.negate_qq}};
+      term_iq <= ACC'(sum_iq) ^ {ACC{stage2.negate_iq}};
+      term_qi <= ACC'(sum_qi) ^ {ACC{stage2.negate_qi}};
+      start_i <= base_i;
+      start_q <= base_q;
+    end
+  end
+
+  always_comb begin
+    unique case (stage2.shift)
+      SHIFT_8: round_constant = ACC'(1) <<< 7;
+      SHIFT_10: round_constant = ACC'(1) <<< 9;
+      SHIFT_11: round_constant = ACC'(1) <<< 10;
+      SHIFT_12: round_constant = ACC'(1) <<< 11;
+      default: round_constant = ACC'(1) <<< 23;
+    endcase
+
+    // The start value and the rounding constant occupy separate bits, so they are joined by OR.
+    unique case (stage2.preload)
+      P_MATRIX: begin
+        base_i = (ACC'(middle_c_i) <<< 12) | round_constant;
+        base_q = (ACC'(middle_c_q) <<< 12) | round_constant;
+      end
+      P_NOISE: begin
+        base_i = (ACC'(middle_c_i) <<< 10) | round_constant;
+        base_q = round_constant;
+      end
+      P_RECEIVED: begin
+        base_i = (ACC'(middle_c_i) <<< 11) | round_constant;
+        base_q = (ACC'(middle_c_q) <<< 11) | round_constant;
+      end
+      P_BIAS: begin
+        base_i = (ACC'(1) <<< 22) | round_constant;
+        base_q = round_constant;
+      end
+      P_ONE: begin
+        base_i = (ACC'(1) <<< 24) | round_constant;
+        base_q = round_constant;
+      end
+      default: begin
+        base_i = round_constant;
+        base_q = round_constant;
+      end
+    endcase
+
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      stage4 <= '0;
+    end else begin
+      stage4 <= stage3;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (stage3.valid) begin
+      // A subtracted product is added inverted, with its one in the carry term.
+      accumulator_i <= (stage3.first ? start_i : accumulator_i) + term_ii + term_qq
+                       + ACC'(stage3.negate_ii) + ACC'(stage3.negate_qq);
+      accumulator_q <= (stage3.first ? start_q : accumulator_q) + term_iq + term_qi
+                       + ACC'(stage3.negate_iq) + ACC'(stage3.negate_qi);
+    end
+  end
+
+  // Result stage
+  // The rounding shift and the output range come as one of six modes, decoded a stage early, and
+  // every mode limits the accumulator in parallel so that only a final select follows.
+  localparam int MODES = 6;
+
+  logic [MODES-1:0] limit_mode;
+
+  function automatic logic [MODES-1:0] mode_of(input shift_t shift, input range_t out_range);
+    unique case (shift)
+      SHIFT_8: return 6'b000001;
+      SHIFT_10: return out_range == RANGE_24 ? 6'b000100 : 6'b000010;
+      SHIFT_11: return 6'b001000;
+      SHIFT_12: return 6'b010000;
+      default: return 6'b100000;
+    endcase
+  endfunction
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      limit_mode <= '0;
+    end else begin
+      limit_mode <= mode_of(stage3.shift, stage3.out_range);
+    end
+  end
+
+  // Shift right by SHIFT and limit to WIDTH bits, as a 24-bit value
+  function automatic logic [23:0] shift_limit(input logic signed [ACC-1:0] value, input int shift,
+                                              input int width);
+    logic [23:0] shifted;
+    logic        fits;
+    shifted = 24'(value >>> shift);
+    fits = 1'b1;
+    for (int b = shift + width - 1; b < ACC; b++) begin
+      if (value[b] != value[ACC-1]) begin
+        fits = 1'b0;
+      end
+    end
+    if (fits) begin
+      return shifted;
+    end else if (value[ACC-1]) begin
+      return 24'(-(64'sd1 <<< (width - 1)));
+    end
+    return 24'((64'sd1 <<< (width - 1)) - 64'sd1);
+  endfunction
+
+  function automatic logic [23:0] limit_all(input logic signed [ACC-1:0] value, input logic [MODES-1:0] mode);
+    return ({24{mode[0]}} & shift_limit(value, 8, 18))
+         | ({24{mode[1]}} & shift_limit(value, 10, 18))
+         | ({24{mode[2]}} & shift_limit(value, 10, 24))
+         | ({24{mode[3]}} & shift_limit(value, 11, 18))
+         | ({24{mode[4]}} & shift_limit(value, 12, 18))
+         | ({24{mode[5]}} & shift_limit(value, 24, 6));
+  endfunction
+
+  logic signed [23:0]    result_i;
+  logic signed [17:0]    result_q;
+
+  always_comb begin
+    result_i = limit_all(accumulator_i, limit_mode);
+    result_q = 18'(limit_all(accumulator_q, limit_mode));
+    if (stage4.at_least_one && (result_i[23] || result_i == '0)) begin
+      result_i = 24'sd1;
+    end
+  end
+
+  logic write_result;
+
+  assign write_result = stage4.valid && stage4.last;
+
+  // Matrix under inversion. The conjugate of a Gram entry is written to its mirror a cycle later,
+  // which no read needs earlier, to keep the negation out of the result stage.
+  logic               mirror_pending;
+  logic [3:0]         mirror_index;
+  logic signed [17:0] mirror_i, mirror_q;
+  logic signed [17:0] mirror_conj_q;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      mirror_pending <= 1'b0;
+    end else begin
+      mirror_pending <= write_result && stage4.destination == D_MATRIX && stage4.mirror;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_result && stage4.mirror) begin
+      mirror_index <= {stage4.destination_index[1:0], stage4.destination_index[3:2]};
+      mirror_i <= result_i[17:0];
+      mirror_q <= result_q;
+    end
+  end
+
+  assign mirror_conj_q = (mirror_q == MIN18) ? MAX18 : -mirror_q;
+
+  always_ff @(posedge clock) begin
+    for (int e = 0; e < 16; e++) begin
+      if (write_result && stage4.destination == D_MATRIX && stage4.destination_index == 4'(e)) begin
+        matrix_i[e] <= result_i[17:0];
+        matrix_q[e] <= result_q;
+      end else if (mirror_pending && mirror_index == 4'(e)) begin
+        matrix_i[e] <= mirror_i;
+        matrix_q[e] <= mirror_conj_q;
+      end else if (instruction.pivot_write && instruction.pivot_index == 4'(e)) begin
+        matrix_i[e] <= pivot;
+        matrix_q[e] <= '0;
+      end
+    end
+  end
+
+  // Vectors, biases and reliabilities
+  always_ff @(posedge clock) begin
+    for (int l = 0; l < 4; l++) begin
+      if (write_result && stage4.destination_index[1:0] == 2'(l)) begin
+        if (stage4.destination == D_FILTERED) begin
+          filtered_i[l] <= result_i[17:0];
+          filtered_q[l] <= result_q;
+        end
+        if (stage4.destination == D_ESTIMATE) begin
+          estimate_i[l] <= result_i[17:0];
+          estimate_q[l] <= result_q;
+        end
+        if (stage4.destination == D_BIAS) begin
+          bias[l] <= result_i;
+        end
+        if (stage4.destination == D_RELIABILITY) begin
+          reliability[l] <= result_i[17:0];
+        end
+      end
+    end
+  end
+
+  // LLR word: layer l, bit b at 48l + 6b; I gives the even bits
+  always_ff @(posedge clock) begin
+    if (write_result && stage4.destination == D_LLR) begin
+      llr[6*(2*stage4.destination_index) +: 6] <= result_i[5:0];
+      llr[6*(2*stage4.destination_index + 1) +: 6] <= result_q[5:0];
+    end
+  end
+
+  // Reciprocal requests and results
+  // The value is zero without a request, so the array merges the lanes' requests by OR alone.
+  always_ff @(posedge clock) begin
+    recip_request_value <= write_result && stage4.recip_request ? result_i : '0;
+  end
+
+  always_ff @(posedge clock) begin
+    unique case (instruction.capture)
+      CAPTURE_PIVOT: pivot <= recip_result;
+      CAPTURE_GAIN: gain[instruction.capture_index] <= recip_result;
+      CAPTURE_INVERSE_GAIN: inverse_gain[instruction.capture_index] <= recip_result;
+      default: ;
+    endcase
+  end
+
+  // Refinement errors
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= write_result && stage4.destination == D_ERROR;
+    end
+  end
+
+  // A refinement error leaves after the next tone's vector may have been loaded, so the decisions
+  // of the tone before are kept, and each op carries the parity of the tone it was issued for.
+  always_ff @(posedge clock) begin
+    if (write_result && stage4.destination == D_ERROR) begin
+      error_antenna <= stage4.destination_index[1:0];
+      error_value <= {result_i[17:0], result_q};
+      error_decision <= stage4.tone_parity == tone_parity ? decision : previous_decision;
+    end
+  end
+
+  // Distances for the demapper
+  logic signed [17:0] fold_i, fold_q;
+
+  slicer_demapper u_slicer (
+    .distance_i (distance_i),
+    .distance_q (distance_q),
+    .fold       (instruction.distance_fold),
+    .fold_i     (fold_i),
+    .fold_q     (fold_q)
+  );
+
+  always_ff @(posedge clock) begin
+    unique case (instruction.distance)
+      T_LOAD: begin
+        distance_i <= estimate_i[instruction.distance_layer];
+        distance_q <= estimate_q[instruction.distance_layer];
+      end
+      T_FOLD: begin
+        distance_i <= fold_i;
+        distance_q <= fold_q;
+      end
+      default: ;
+    endcase
+  end
+
+  // Hard decisions
+  function automatic logic [3:0] slice(input logic signed [17:0] value);
+    logic signed [5:0] level;
+    level = 6'(value >>> 13) + 6'sd8;
+    if (level < 6'sd0) begin
+      return 4'd0;
+    end else if (level > 6'sd15) begin
+      return 4'd15;
+    end
+    return level[3:0];
+  endfunction
+
+  // Tone loads
+  always_ff @(posedge clock) begin
+    if (instruction.load_channel) begin
+      for (int e = 0; e < 16; e++) begin
+        channel_i[e] <= channel_word[24*e+12 +: 12];
+        channel_q[e] <= channel_word[24*e +: 12];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (instruction.load_vector) begin
+      for (int a = 0; a < 4; a++) begin
+        received_i[a] <= vector_word[32*a+16 +: 16];
+        received_q[a] <= vector_word[32*a +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      tone_parity <= 1'b0;
+    end else if (instruction.load_vector) begin
+      tone_parity <= ~tone_parity;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (instruction.load_vector) begin
+      previous_decision <= decision;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (instruction.load_vector) begin
+      decision <= vector_word[159:128];
+    end else if (instruction.slice) begin
+      for (int l = 0; l < 4; l++) begin
+        decision[8*l +: 8] <= {slice(estimate_i[l]), slice(estimate_q[l])};
+      end
+    end
+  end
+
+  // Store words
+  logic [127:0] received_word;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      received_word[32*a +: 32] = {received_i[a], received_q[a]};
+    end
+  end
+
+  assign inverse_write = instruction.inverse_write;
+  assign vector_write = instruction.vector_write;
+  assign vector_data = instruction.llr_write ? {64'd0, llr} : {96'd0, decision, received_word};
+
+endmodule

@@ -1,0 +1,78 @@
+// Pipelined reciprocal, floor(2^24 / d) limited to 2^17 - 1, with d <= 128 giving the limit.
+// One request a cycle is taken and the quotient is built three bits a stage by restoring
+// division against the multiples 1d to 7d, which the first stage forms. The last stage is
+// left unregistered: its result is taken by the lane that asked, at the end of the cycle in
+// which it leaves, so a request made at the end of cycle c is usable in cycle c + 8.
+
+module reciprocal (
+  input  logic        clock,
+  input  logic [23:0] request_value,
+  output logic [17:0] result
+);
+
+  localparam int STAGES = 6;
+  localparam int WIDTH = 27;
+  localparam logic [17:0] LIMIT = 18'd131071;
+
+  // Divisor and multiples. A limited request keeps its raw divisor: its quotient is replaced by
+  // the limit at the end, so the first stage needs no select before its adders. The stage loads
+  // in every cycle, so the request valid does not fan out to its enables.
+  logic             limited;
+  logic [WIDTH-1:0] divisor;
+
+  assign limited = $signed(request_value) <= 24'sd128;
+  assign divisor = {3'b000, request_value};
+
+  logic [WIDTH-1:0] multiple [STAGES][8];
+  logic [WIDTH-1:0] remainder [STAGES];
+  logic [17:0]      quotient [STAGES];
+  logic             stage_limited [STAGES];
+
+  always_ff @(posedge clock) begin
+    multiple[0][0] <= '0;
+    multiple[0][1] <= divisor;
+    multiple[0][2] <= divisor << 1;
+    multiple[0][3] <= divisor + (divisor << 1);
+    multiple[0][4] <= divisor << 2;
+    multiple[0][5] <= divisor + (divisor << 2);
+    multiple[0][6] <= (divisor << 1) + (divisor << 2);
+    multiple[0][7] <= (divisor << 3) - divisor;
+    remainder[0] <= WIDTH'(64);
+    quotient[0] <= '0;
+    stage_limited[0] <= limited;
+  end
+
+  // Radix-8 restoring steps. The eight differences 8R - kd are formed at once; the largest k
+  // whose difference is not negative gives the digit, and its difference is the next remainder.
+  logic [2:0]       digit [STAGES];
+  logic [WIDTH-1:0] difference [STAGES][8];
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic [WIDTH:0] trial [8];
+
+    always_comb begin
+      digit[s] = 3'd0;
+      for (int k = 0; k < 8; k++) begin
+        trial[k] = {1'b0, remainder[s] << 3} - {1'b0, multiple[s][k]};
+        difference[s][k] = trial[k][WIDTH-1:0];
+      end
+      for (int k = 1; k < 8; k++) begin
+        if (!trial[k][WIDTH]) begin
+          digit[s] = 3'(k);
+        end
+      end
+    end
+
+    if (s < STAGES - 1) begin : g_register
+      always_ff @(posedge clock) begin
+        multiple[s+1] <= multiple[s];
+        remainder[s+1] <= difference[s][digit[s]];
+        quotient[s+1] <= {quotient[s][14:0], digit[s]};
+        stage_limited[s+1] <= stage_limited[s];
+      end
+    end
+  end
+
+  assign result = stage_limited[STAGES-1] ? LIMIT : {quotient[STAGES-1][14:0], digit[STAGES-1]};
+
+endmodule
