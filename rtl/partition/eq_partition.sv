@@ -197,6 +197,7 @@ module eq_partition
   logic [255:0] intake_data;
   logic         intake_accept;
   logic         allocate;
+  logic [2:0]   allocate_slot;
   logic [2:0]   arrival_slot;
   logic [47:0]  slot_blocks;
   logic [7:0]   slot_valid;
@@ -226,6 +227,7 @@ module eq_partition
     .write_data       (intake_data),
     .write_accept     (intake_accept),
     .allocate         (allocate),
+    .allocate_slot    (allocate_slot),
     .arrival_slot     (arrival_slot),
     .slot_blocks      (slot_blocks),
     .slot_valid       (slot_valid),
@@ -369,7 +371,7 @@ module eq_partition
     .slot_valid      (slot_valid),
     .slot_aborted    (slot_aborted),
     .allocate        (allocate),
-    .allocate_slot   (arrival_slot),
+    .allocate_slot   (allocate_slot),
     .tone_valid      (tone_valid_q),
     .tone_slot       (arrival_slot),
     .tone_index      (tone_index_q),
@@ -476,7 +478,7 @@ module eq_partition
     .tone_slot     (arrival_slot),
     .tone_index    (tone_index_q),
     .allocate      (allocate),
-    .allocate_slot (arrival_slot),
+    .allocate_slot (allocate_slot),
     .slot_aborted  (slot_aborted),
     .llr_written   (llr_written),
     .llr_slot      (event_slot),

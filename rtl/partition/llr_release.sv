@@ -81,10 +81,21 @@ module llr_release #(
   logic [5:0] tail_pointer;
   logic [5:0] count;
   tone_t      head;
+  tone_t      head_entry;
+  logic [11:0] head_take;
   logic       take;
 
-  assign head = head_pointer < 6'(DEPTH) ? queue[head_pointer] : '0;
-  assign take = count != '0 && now == head.due - 12'(LEAD);
+  assign head_entry = head_pointer < 6'(DEPTH) ? queue[head_pointer] : '0;
+
+  // The head entry is registered, with its take time, to keep the queue's select out of the
+  // take compare. It lags the pointer by a cycle, which is harmless because takes are at least
+  // sixteen cycles apart and an entry is due thousands of cycles after it is written.
+  always_ff @(posedge clock) begin
+    head <= head_entry;
+    head_take <= head_entry.due - 12'(LEAD);
+  end
+
+  assign take = count != '0 && now == head_take;
 
   function automatic logic [5:0] advance(input logic [5:0] pointer);
     return pointer == 6'(DEPTH - 1) ? 6'd0 : pointer + 6'd1;

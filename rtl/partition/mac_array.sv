@@ -1,6 +1,6 @@
-// MAC lanes, their instruction delay line and the shared reciprocal. Lane n takes the sequencer's
-// instruction n cycles after lane 0, so the lanes' store words and reciprocal requests come one
-// lane a cycle and are merged here without arbitration.
+// MAC lanes and the shared reciprocal. Lane n takes the sequencer's instruction n cycles after
+// lane 0, from the instruction register of lane n - 1, so the lanes' store words and reciprocal
+// requests come one lane a cycle and are merged here without arbitration.
 
 module mac_array
   import partition_pkg::*;
@@ -48,20 +48,12 @@ module mac_array
     .gated_clock (lane_clock)
   );
 
-  // Instruction delay line
-  lane_instruction_t lane_instruction [MAC_COLUMNS];
+  // Instruction of each lane; lane n + 1 takes lane n's own copy
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_instruction_t lane_instruction [MAC_COLUMNS + 1];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign lane_instruction[0] = instruction;
-
-  for (genvar n = 1; n < MAC_COLUMNS; n++) begin : g_delay
-    always_ff @(posedge lane_clock) begin
-      if (!reset_n) begin
-        lane_instruction[n] <= '0;
-      end else begin
-        lane_instruction[n] <= lane_instruction[n-1];
-      end
-    end
-  end
 
   // Lanes
   logic [17:0]  recip_result;
@@ -80,6 +72,7 @@ module mac_array
       .clock               (lane_clock),
       .reset_n             (reset_n),
       .instruction_in      (lane_instruction[n]),
+      .instruction_out     (lane_instruction[n+1]),
       .channel_word        (channel_word),
       .vector_word         (vector_word),
       .recip_result        (recip_result),

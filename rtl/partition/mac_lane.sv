@@ -3,6 +3,7 @@
 // gains and LLRs). An instruction selects the operands in the cycle it arrives, the four real
 // products are formed in the next, the accumulator adds them in the third, and in the fourth the
 // rounded and limited result is written back, so a result can be used four cycles after its op.
+// The LLRs of pass two are assembled in the matrix registers, which are dead by then.
 
 module mac_lane
   import partition_pkg::*;
@@ -10,6 +11,7 @@ module mac_lane
   input  logic               clock,
   input  logic               reset_n,
   input  lane_instruction_t  instruction_in,
+  output lane_instruction_t  instruction_out,
   input  logic [383:0]       channel_word,
   input  logic [255:0]       vector_word,
   input  logic [17:0]        recip_result,
@@ -29,10 +31,9 @@ module mac_lane
   localparam logic signed [17:0] MAX18 = 18'sd131071;
 
   // Local copy of the instruction, so that its decode starts at a register inside the lane. Its
-  // operand fields are read through the one-hot copies below.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // operand fields are read through the one-hot copies below. The copy is also the next lane's
+  // instruction, one cycle later.
   lane_instruction_t instruction;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -41,6 +42,8 @@ module mac_lane
       instruction <= instruction_in;
     end
   end
+
+  assign instruction_out = instruction;
   localparam logic signed [17:0] MIN18 = -18'sd131072;
 
   // Working registers
@@ -61,7 +64,6 @@ module mac_lane
   logic        [17:0] pivot;
   logic signed [17:0] distance_i;
   logic signed [17:0] distance_q;
-  logic [191:0]       llr;
   logic [31:0]        decision;
   logic [31:0]        previous_decision;
   logic               tone_parity;
@@ -289,11 +291,16 @@ module mac_lane
 
   // Product stages
   // Each real product is reduced from its 18 Baugh-Wooley rows (no row needs sign extension) to
-  // four rows by full adders in the first stage; the second stage reduces them to two and adds
-  // those, and the accumulate stage adds or subtracts the two products that form I and Q.
+  // four rows by full adders in the first stage. The rows are one bit wider than the product, so
+  // their exact sum is the product plus 2^36 and they can be summed in the accumulator's width.
+  // The second stage reduces the eight rows of I (or Q), inverted where the product is
+  // subtracted, to two carry-save rows; the accumulate stage then adds two rows and one carry
+  // propagate sum.
   localparam int ACC = 40;
+  localparam int ROW = 37;
 
-  typedef logic [35:0] row_t;
+  typedef logic [ROW-1:0] row_t;
+  typedef logic [ACC-1:0] wide_t;
 
   function automatic row_t [3:0] product_rows(input logic [17:0] a, input logic [17:0] b);
     row_t rows [18];
@@ -337,18 +344,46 @@ module mac_lane
     return {rows[3], rows[2], rows[1], rows[0]};
   endfunction
 
-  // Four rows to two: two levels of full adders
-  function automatic row_t [1:0] final_rows(input row_t [3:0] rows);
-    row_t sum_row, carry_row, second_sum, second_carry;
-    sum_row = rows[0] ^ rows[1] ^ rows[2];
-    carry_row = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-    second_sum = sum_row ^ carry_row ^ rows[3];
-    second_carry = ((sum_row & carry_row) | (sum_row & rows[3]) | (carry_row & rows[3])) << 1;
-    return {second_carry, second_sum};
+  // Sum of two products, each given as four rows, the second negated where asked, as two
+  // carry-save rows. The offset 2^36 of every product and the ones of the inverted rows are
+  // added as a constant row.
+  function automatic wide_t [1:0] product_pair(input row_t [3:0] first_rows, input logic first_negate,
+                                               input row_t [3:0] second_rows, input logic second_negate);
+    wide_t rows [9];
+    wide_t sum_row, carry_row;
+    wide_t offset;
+    int count;
+    offset = '0;
+    for (int r = 0; r < 4; r++) begin
+      rows[r] = ACC'(first_rows[r]) ^ {ACC{first_negate}};
+      rows[4+r] = ACC'(second_rows[r]) ^ {ACC{second_negate}};
+    end
+    offset += first_negate ? (wide_t'(1) << 36) + wide_t'(4) : -(wide_t'(1) << 36);
+    offset += second_negate ? (wide_t'(1) << 36) + wide_t'(4) : -(wide_t'(1) << 36);
+    rows[8] = offset;
+    count = 9;
+    while (count > 2) begin
+      int groups;
+      int out_count;
+      groups = count / 3;
+      out_count = 0;
+      for (int g = 0; g < groups; g++) begin
+        sum_row = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        carry_row = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+        rows[out_count] = sum_row;
+        rows[out_count+1] = carry_row;
+        out_count += 2;
+      end
+      for (int r = 3 * groups; r < count; r++) begin
+        rows[out_count] = rows[r];
+        out_count += 1;
+      end
+      count = out_count;
+    end
+    return {rows[1], rows[0]};
   endfunction
 
   row_t [3:0] rows_ii, rows_qq, rows_iq, rows_qi;
-  row_t [1:0] pair_ii, pair_qq, pair_iq, pair_qi;
   logic signed [17:0] middle_c_i, middle_c_q;
   // The result stage reads only the destination fields of the stage record.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -363,17 +398,18 @@ module mac_lane
     end
   end
 
+  // The product and term registers load in every cycle, so no valid fans out to their enables;
+  // the operands hold between ops, and only valid terms reach the accumulator.
   always_ff @(posedge clock) begin
-    if (stage1.valid) begin
-      rows_ii <= product_rows(op_a_i, op_b_i);
-      rows_qq <= product_rows(op_a_q, op_b_q);
-      rows_iq <= product_rows(op_a_i, op_b_q);
-      rows_qi <= product_rows(op_a_q, op_b_i);
-      middle_c_i <= op_c_i;
-      middle_c_q <= op_c_q;
-    end
+    rows_ii <= product_rows(op_a_i, op_b_i);
+    rows_qq <= product_rows(op_a_q, op_b_q);
+    rows_iq <= product_rows(op_a_i, op_b_q);
+    rows_qi <= product_rows(op_a_q, op_b_i);
+    middle_c_i <= op_c_i;
+    middle_c_q <= op_c_q;
   end
 
+  /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       stage3 <= '0;
@@ -381,34 +417,24 @@ module mac_lane
       stage3 <= stage2;
     end
   end
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Start value of the accumulator, and subtracted products inverted (their ones are added in
-  // the accumulate stage), both formed here to keep the accumulate stage to one sum.
+  // Start value of the accumulator, formed here to keep the accumulate stage to one sum
   logic signed [ACC-1:0] round_constant;
   logic signed [ACC-1:0] base_i, base_q;
   logic signed [ACC-1:0] start_i, start_q;
-  logic signed [ACC-1:0] term_ii, term_qq, term_iq, term_qi;
+  wide_t [1:0]           pair_i, pair_q;
+  wide_t [1:0]           term_i, term_q;
   logic signed [ACC-1:0] accumulator_i, accumulator_q;
-  logic signed [35:0]    sum_ii, sum_qq, sum_iq, sum_qi;
 
-  assign pair_ii = final_rows(rows_ii);
-  assign pair_qq = final_rows(rows_qq);
-  assign pair_iq = final_rows(rows_iq);
-  assign pair_qi = final_rows(rows_qi);
-  assign sum_ii = pair_ii[0] + pair_ii[1];
-  assign sum_qq = pair_qq[0] + pair_qq[1];
-  assign sum_iq = pair_iq[0] + pair_iq[1];
-  assign sum_qi = pair_qi[0] + pair_qi[1];
+  assign pair_i = product_pair(rows_ii, stage2.negate_ii, rows_qq, stage2.negate_qq);
+  assign pair_q = product_pair(rows_iq, stage2.negate_iq, rows_qi, stage2.negate_qi);
 
   always_ff @(posedge clock) begin
-    if (stage2.valid) begin
-      term_ii <= ACC'(sum_ii) ^ {ACC{stage2.negate_ii}};
-      term_qq <= ACC'(sum_qq) ^ {ACC{stage2.negate_qq}};
-      term_iq <= ACC'(sum_iq) ^ {ACC{stage2.negate_iq}};
-      term_qi <= ACC'(sum_qi) ^ {ACC{stage2.negate_qi}};
-      start_i <= base_i;
-      start_q <= base_q;
-    end
+    term_i <= pair_i;
+    term_q <= pair_q;
+    start_i <= base_i;
+    start_q <= base_q;
   end
 
   always_comb begin
@@ -458,13 +484,26 @@ module mac_lane
     end
   end
 
+  // Valid and first of the accumulate stage, one copy for each half, to split their fan-out
+  logic [1:0] accumulate_valid;
+  logic [1:0] accumulate_first;
+
   always_ff @(posedge clock) begin
-    if (stage3.valid) begin
-      // A subtracted product is added inverted, with its one in the carry term.
-      accumulator_i <= (stage3.first ? start_i : accumulator_i) + term_ii + term_qq
-                       + ACC'(stage3.negate_ii) + ACC'(stage3.negate_qq);
-      accumulator_q <= (stage3.first ? start_q : accumulator_q) + term_iq + term_qi
-                       + ACC'(stage3.negate_iq) + ACC'(stage3.negate_qi);
+    if (!reset_n) begin
+      accumulate_valid <= '0;
+      accumulate_first <= '0;
+    end else begin
+      accumulate_valid <= {2{stage2.valid}};
+      accumulate_first <= {2{stage2.first}};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (accumulate_valid[0]) begin
+      accumulator_i <= (accumulate_first[0] ? start_i : accumulator_i) + term_i[0] + term_i[1];
+    end
+    if (accumulate_valid[1]) begin
+      accumulator_q <= (accumulate_first[1] ? start_q : accumulator_q) + term_q[0] + term_q[1];
     end
   end
 
@@ -564,7 +603,8 @@ module mac_lane
 
   always_ff @(posedge clock) begin
     for (int e = 0; e < 16; e++) begin
-      if (write_result && stage4.destination == D_MATRIX && stage4.destination_index == 4'(e)) begin
+      if (write_result && (stage4.destination == D_MATRIX || stage4.destination == D_LLR)
+          && stage4.destination_index == 4'(e)) begin
         matrix_i[e] <= result_i[17:0];
         matrix_q[e] <= result_q;
       end else if (mirror_pending && mirror_index == 4'(e)) begin
@@ -596,14 +636,6 @@ module mac_lane
           reliability[l] <= result_i[17:0];
         end
       end
-    end
-  end
-
-  // LLR word: layer l, bit b at 48l + 6b; I gives the even bits
-  always_ff @(posedge clock) begin
-    if (write_result && stage4.destination == D_LLR) begin
-      llr[6*(2*stage4.destination_index) +: 6] <= result_i[5:0];
-      llr[6*(2*stage4.destination_index + 1) +: 6] <= result_q[5:0];
     end
   end
 
@@ -721,12 +753,17 @@ module mac_lane
     end
   end
 
-  // Store words
+  // Store words. The LLR pair of fold n in layer l sits in the low bits of matrix entry 4l + n,
+  // and bit b of layer l goes to 48l + 6b, with I giving the even bits.
   logic [127:0] received_word;
+  logic [191:0] llr;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       received_word[32*a +: 32] = {received_i[a], received_q[a]};
+    end
+    for (int e = 0; e < 16; e++) begin
+      llr[12*e +: 12] = {matrix_q[e][5:0], matrix_i[e][5:0]};
     end
   end
 

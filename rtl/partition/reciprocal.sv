@@ -14,29 +14,29 @@ module reciprocal (
   localparam int WIDTH = 27;
   localparam logic [17:0] LIMIT = 18'd131071;
 
-  // Divisor and multiples. A limited request keeps its raw divisor: its quotient is replaced by
-  // the limit at the end, so the first stage needs no select before its adders. The stage loads
-  // in every cycle, so the request valid does not fan out to its enables.
+  // Divisor and its odd multiples; the even ones are shifts of these. A limited request keeps
+  // its raw divisor: its quotient is replaced by the limit at the end, so the first stage needs
+  // no select before its adders. The stage loads in every cycle, so the request valid does not
+  // fan out to its enables.
   logic             limited;
   logic [WIDTH-1:0] divisor;
 
   assign limited = $signed(request_value) <= 24'sd128;
   assign divisor = {3'b000, request_value};
 
-  logic [WIDTH-1:0] multiple [STAGES][8];
+  logic [23:0]      times_one [STAGES];
+  logic [25:0]      times_three [STAGES];
+  logic [WIDTH-1:0] times_five [STAGES];
+  logic [WIDTH-1:0] times_seven [STAGES];
   logic [WIDTH-1:0] remainder [STAGES];
   logic [17:0]      quotient [STAGES];
   logic             stage_limited [STAGES];
 
   always_ff @(posedge clock) begin
-    multiple[0][0] <= '0;
-    multiple[0][1] <= divisor;
-    multiple[0][2] <= divisor << 1;
-    multiple[0][3] <= divisor + (divisor << 1);
-    multiple[0][4] <= divisor << 2;
-    multiple[0][5] <= divisor + (divisor << 2);
-    multiple[0][6] <= (divisor << 1) + (divisor << 2);
-    multiple[0][7] <= (divisor << 3) - divisor;
+    times_one[0] <= request_value;
+    times_three[0] <= 26'(divisor + (divisor << 1));
+    times_five[0] <= divisor + (divisor << 2);
+    times_seven[0] <= (divisor << 3) - divisor;
     remainder[0] <= WIDTH'(64);
     quotient[0] <= '0;
     stage_limited[0] <= limited;
@@ -48,12 +48,21 @@ module reciprocal (
   logic [WIDTH-1:0] difference [STAGES][8];
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic [WIDTH:0] trial [8];
+    logic [WIDTH-1:0] multiple [8];
+    logic [WIDTH:0]   trial [8];
 
     always_comb begin
+      multiple[0] = '0;
+      multiple[1] = WIDTH'(times_one[s]);
+      multiple[2] = WIDTH'(times_one[s]) << 1;
+      multiple[3] = WIDTH'(times_three[s]);
+      multiple[4] = WIDTH'(times_one[s]) << 2;
+      multiple[5] = times_five[s];
+      multiple[6] = WIDTH'(times_three[s]) << 1;
+      multiple[7] = times_seven[s];
       digit[s] = 3'd0;
       for (int k = 0; k < 8; k++) begin
-        trial[k] = {1'b0, remainder[s] << 3} - {1'b0, multiple[s][k]};
+        trial[k] = {1'b0, remainder[s] << 3} - {1'b0, multiple[k]};
         difference[s][k] = trial[k][WIDTH-1:0];
       end
       for (int k = 1; k < 8; k++) begin
@@ -65,7 +74,10 @@ module reciprocal (
 
     if (s < STAGES - 1) begin : g_register
       always_ff @(posedge clock) begin
-        multiple[s+1] <= multiple[s];
+        times_one[s+1] <= times_one[s];
+        times_three[s+1] <= times_three[s];
+        times_five[s+1] <= times_five[s];
+        times_seven[s+1] <= times_seven[s];
         remainder[s+1] <= difference[s][digit[s]];
         quotient[s+1] <= {quotient[s][14:0], digit[s]};
         stage_limited[s+1] <= stage_limited[s];

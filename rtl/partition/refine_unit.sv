@@ -100,7 +100,7 @@ module refine_unit
   localparam int PRODUCT = 24;
 
   logic                      product_valid;
-  logic [1:0]                product_antenna;
+  logic [3:0]                product_antenna;
   logic signed [PRODUCT-1:0] product_ii [4];
   logic signed [PRODUCT-1:0] product_qq [4];
   logic signed [PRODUCT-1:0] product_qi [4];
@@ -120,7 +120,7 @@ module refine_unit
 
   always_ff @(posedge unit_clock) begin
     if (input_valid) begin
-      product_antenna <= input_antenna;
+      product_antenna <= 4'(1) << input_antenna;
       for (int l = 0; l < 4; l++) begin
         product_ii[l] <= PRODUCT'(input_i * level(input_decision[8*l+4 +: 4]));
         product_qq[l] <= PRODUCT'(input_q * level(input_decision[8*l +: 4]));
@@ -130,16 +130,25 @@ module refine_unit
     end
   end
 
-  // Sums over the block's twelve tones; one antenna's four entries are updated a cycle
+  // Sums over the block's twelve tones; one antenna's four entries are updated a cycle. The
+  // antenna comes one-hot, so the sums of the antenna are taken by a plain AND-OR select.
   logic signed [SUM-1:0] sum_i [16];
   logic signed [SUM-1:0] sum_q [16];
+  logic signed [SUM-1:0] current_i [4];
+  logic signed [SUM-1:0] current_q [4];
   logic signed [SUM-1:0] next_i [4];
   logic signed [SUM-1:0] next_q [4];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      next_i[l] = sum_i[4*product_antenna + 2'(l)] + SUM'(product_ii[l]) + SUM'(product_qq[l]);
-      next_q[l] = sum_q[4*product_antenna + 2'(l)] + SUM'(product_qi[l]) - SUM'(product_iq[l]);
+      current_i[l] = '0;
+      current_q[l] = '0;
+      for (int a = 0; a < 4; a++) begin
+        current_i[l] |= {SUM{product_antenna[a]}} & sum_i[4*a + l];
+        current_q[l] |= {SUM{product_antenna[a]}} & sum_q[4*a + l];
+      end
+      next_i[l] = current_i[l] + SUM'(product_ii[l]) + SUM'(product_qq[l]);
+      next_q[l] = current_q[l] + SUM'(product_qi[l]) - SUM'(product_iq[l]);
     end
   end
 
@@ -148,7 +157,7 @@ module refine_unit
       if (clear) begin
         sum_i[e] <= '0;
         sum_q[e] <= '0;
-      end else if (product_valid && product_antenna == 2'(e / 4)) begin
+      end else if (product_valid && product_antenna[e / 4]) begin
         sum_i[e] <= next_i[e % 4];
         sum_q[e] <= next_q[e % 4];
       end
@@ -192,6 +201,15 @@ module refine_unit
     end
   end
 
+  // The step is held from the finish pulse, so the products below start at a local register.
+  logic [15:0] step;
+
+  always_ff @(posedge unit_clock) begin
+    if (finish) begin
+      step <= refine_step;
+    end
+  end
+
   always_ff @(posedge unit_clock) begin
     selected_i <= sum_i[count[3:0]];
     selected_q <= sum_q[count[3:0]];
@@ -199,10 +217,10 @@ module refine_unit
     scaled_q <= 38'(selected_q) * 38'sd314;
     limited_i <= round_limit(scaled_i);
     limited_q <= round_limit(scaled_q);
-    low_i <= 27'(limited_i * $signed({1'b0, refine_step[7:0]}));
-    low_q <= 27'(limited_q * $signed({1'b0, refine_step[7:0]}));
-    high_i <= 27'(limited_i * $signed({1'b0, refine_step[15:8]}));
-    high_q <= 27'(limited_q * $signed({1'b0, refine_step[15:8]}));
+    low_i <= 27'(limited_i * $signed({1'b0, step[7:0]}));
+    low_q <= 27'(limited_q * $signed({1'b0, step[7:0]}));
+    high_i <= 27'(limited_i * $signed({1'b0, step[15:8]}));
+    high_q <= 27'(limited_q * $signed({1'b0, step[15:8]}));
   end
 
   logic signed [35:0] step_product_i, step_product_q;

@@ -27,6 +27,7 @@ module tone_intake #(
   input  logic         write_accept,
   // slot table
   output logic         allocate,
+  output logic [2:0]   allocate_slot,
   output logic [2:0]   arrival_slot,
   output logic [47:0]  slot_blocks,
   output logic [7:0]   slot_valid,
@@ -49,8 +50,21 @@ module tone_intake #(
   logic [2:0] next_slot;
   logic [2:0] current_slot;
 
-  assign new_block = tone_valid && (!filling || tone_index == 4'd0 || tone_block != filling_block
-                                    || filled_tones == 4'd12);
+  logic       open_next;
+
+  // A flag kept beside the count says that the next tone opens a block whatever its number,
+  // which keeps the count's compare out of the slot decode.
+  assign new_block = tone_valid && (open_next || tone_index == 4'd0 || tone_block != filling_block);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      open_next <= 1'b1;
+    end else if (new_block) begin
+      open_next <= 1'b0;
+    end else if (tone_valid) begin
+      open_next <= filled_tones == 4'd11;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -71,6 +85,7 @@ module tone_intake #(
   end
 
   assign allocate = new_block;
+  assign allocate_slot = next_slot;
 
   // Slot table
   // Eight entries, of which five are used, so that every slot number reads a defined entry

@@ -213,10 +213,18 @@ module tone_sequencer
     end
   end
 
-  // Block context of the running task
+  // Block context of the running task, registered so that the slot's select stays out of the
+  // store addresses; at a pop it is taken from the task that starts.
   logic [5:0] block;
 
-  assign block = slot_blocks[6*current.slot +: 6];
+  always_ff @(posedge clock) begin
+    if (pop) begin
+      block <= slot_blocks[6*head.slot +: 6];
+    end else begin
+      block <= slot_blocks[6*current.slot +: 6];
+    end
+  end
+
   assign task_slot = current.slot;
   assign task_bank = block[0];
   assign task_word = 8'(block[5:1]) * 8'd12;
