@@ -25,12 +25,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.678, "target_ns": 0.678},
-    {"port": "ring_clk", "period_ns": 8, "target_ns": 8}
+    {
+      "port": "core_clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8,
+      "target_ns": 8
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "rewa_tb",
@@ -47,7 +63,9 @@
       "tb/*.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
@@ -58,13 +76,28 @@
       "+test=errors",
       "+test=settings",
       "+test=reset_access"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rewa_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/eq_partition/config.mk", "sdc": ["constraints/eq_partition.sdc"]},
-  "goal": {"figure": "bench_tones_per_us", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/eq_partition/config.mk",
+    "sdc": [
+      "constraints/eq_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tones_per_us",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,20 +25,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.678, "target_ns": 0.678},
-    {"port": "ring_clk", "period_ns": 8, "target_ns": 8},
-    {"port": "tck", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "core_clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "tck",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rewa_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/ring_host.sv",
+      "tb/tap_host.sv",
+      "tb/rewa_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=resets",
@@ -48,13 +78,29 @@
       "+test=errors",
       "+test=settings",
       "+test=reset_access"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rewa_model.py",
-  "macros": ["eq_partition", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "eq_partition",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rewa_eq/config.mk", "sdc": ["constraints/rewa_eq.sdc"]},
-  "goal": {"figure": "bench_tones_per_us", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rewa_eq/config.mk",
+    "sdc": [
+      "constraints/rewa_eq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tones_per_us",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
