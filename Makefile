@@ -1,0 +1,212 @@
+# Rewa-EQ implementation flow
+
+# Each stage keeps a stamp of its inputs' contents and runs again when one
+# of them changed, whatever the file dates say.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STAMP := python3 scripts/content_stamp.py
+PYTHON := python3
+
+.PHONY: all synth floorplan place views cts route final checks images clean FORCE
+all: place
+
+# Libraries of the slow corner, every threshold; macros apart
+LIB := $(PLATFORM_DIR)/lib/NLDM
+VTS := R L SL
+SS_LIBS := $(foreach vt,$(VTS), \
+  $(LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB)/fakeram_256x128.lib $(LIB)/fakeram7_64x256.lib
+
+# Barred cells: the platform's own list, and the Q flops, which have no scan
+# twin. Synthesis maps to no scan flop; the layout may size the scan flops
+# that the swap puts in.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+# RTL
+PACKAGES := rtl/rewa_pkg.sv rtl/partition/partition_pkg.sv
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+PARTITION_RTL := $(PACKAGES) $(COMMON_RTL) rtl/top/ring_node.sv \
+  $(filter-out $(PACKAGES),$(sort $(wildcard rtl/partition/*.sv)))
+TOP_RTL := $(PACKAGES) $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/partition/eq_partition.sv
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# The flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk BUILD_DIR=$(CURDIR)/$(BUILD) \
+  $(PNR_FLOW_VARS) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+RESULTS = $(BUILD)/flow/results/asap7/$(1)/base
+# Hooks by the stage that runs them
+FLOORPLAN_HOOKS := flow/common/dont_use.tcl flow/common/scan_swap.tcl
+PLACE_HOOKS := flow/common/dont_use.tcl flow/common/scan_stitch.tcl flow/common/scan_release.tcl
+CTS_HOOKS := flow/common/cts_pre.tcl flow/common/cts_post.tcl
+VIEWS := $(BUILD)/eq_partition/views
+# The top takes the routed partition's views; TOP_VIEWS=views takes those of
+# its placement, to start the top early
+TOP_VIEWS ?= final_views
+TIMING := scripts/timing_report.tcl
+
+# Synthesis
+# $(1) level, $(2) RTL, $(3) black boxes
+define synthesis
+$(BUILD)/$(1)/synth.sha: FORCE
+	@$$(STAMP) $$@ $(2) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk \
+	  --text '$(SS_LIBS) $(MACRO_LIBS) $(DONT_USE) $(3)'
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	mkdir -p $(BUILD)/$(1)/logs
+	rm -rf $(BUILD)/$(1)/stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_FILES='$(2)' SYNTH_LIBS='$(SS_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_BLACKBOXES='$(3)' THREADS=$(THREADS) \
+	  /usr/bin/time -f 'elapsed %e s' $(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/synth.log
+	$(PYTHON) scripts/cell_counts.py $$@ --top $(1) > $(BUILD)/$(1)/cell_counts.txt
+	cat $(BUILD)/$(1)/cell_counts.txt
+endef
+
+$(eval $(call synthesis,eq_partition,$(PARTITION_RTL),))
+$(eval $(call synthesis,rewa_eq,$(TOP_RTL),eq_partition))
+
+synth: $(BUILD)/eq_partition/synth.v $(BUILD)/rewa_eq/synth.v
+
+# Floorplan and placement of one level
+# $(1) level, $(2) further inputs of the floorplan, $(3) files made by
+# those inputs whose contents count too
+define layout
+$(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.v $(2) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/synth.sha $(BUILD)/$(1)/synth.v flow/$(1)/config.mk \
+	  $(sort $(wildcard flow/$(1)/*.tcl)) $(FLOORPLAN_HOOKS) $(CONSTRAINTS) $(2) $(3) \
+	  --text '$(PNR_FLOW_VARS) $(FLOW_DONT_USE)'
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.sha
+	rm -f $(call RESULTS,$(1))/[1-6]_*
+	$(call ORFS,$(1)) do-yosys do-1_synth do-floorplan
+	touch $$@
+
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.sha FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/floorplan.sha $(PLACE_HOOKS)
+
+# Placement ends with a setup repair, whose database the later stages take
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/floorplan.done $(BUILD)/$(1)/place.sha
+	rm -f $(call RESULTS,$(1))/[3-6]_*
+	$(call ORFS,$(1)) do-place do-3_6_place_repair_timing
+	cp $(call RESULTS,$(1))/3_6_place_repair_timing.odb $(call RESULTS,$(1))/3_place.odb
+	ODB=$(call RESULTS,$(1))/3_place.odb DEF=$$@ $(PNR_RUN) scripts/write_def.tcl
+
+$(BUILD)/$(1)/reports/place_timing.txt: $(BUILD)/$(1)/placed.def $(TIMING)
+	mkdir -p $$(@D)
+	for mode in func bist shift; do \
+	  LEVEL=$(1) MODE=$$$$mode ODB=$(call RESULTS,$(1))/3_place.odb STAGE=place \
+	    OUT=$$(@D)/place_$$$$mode.txt $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/$(TIMING); \
+	done
+	grep -h '^mode ' $$(@D)/place_func.txt $$(@D)/place_bist.txt $$(@D)/place_shift.txt > $$@
+
+# Clock tree, routing and the final database
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.sha FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/place.sha $(CTS_HOOKS)
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/cts.sha
+	rm -f $(call RESULTS,$(1))/[4-6]_*
+	$(call ORFS,$(1)) do-cts
+	touch $$@
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done
+	rm -f $(call RESULTS,$(1))/[5-6]_*
+	$(call ORFS,$(1)) do-route
+	touch $$@
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.done
+	rm -f $(call RESULTS,$(1))/6_*
+	$(call ORFS,$(1)) do-finish do-gds
+	cp $(call RESULTS,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
+	cp $(call RESULTS,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call RESULTS,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	ODB=$(BUILD)/$(1)/final.odb DEF=$$@ $(PNR_RUN) scripts/write_def.tcl
+
+$(BUILD)/$(1)/reports/final_timing.txt: $(BUILD)/$(1)/final.def $(TIMING)
+	mkdir -p $$(@D)
+	for mode in func bist shift; do \
+	  LEVEL=$(1) MODE=$$$$mode ODB=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef STAGE=final \
+	    OUT=$$(@D)/final_$$$$mode.txt $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/$(TIMING); \
+	done
+	grep -h '^mode ' $$(@D)/final_func.txt $$(@D)/final_bist.txt $$(@D)/final_shift.txt > $$@
+
+$(BUILD)/$(1)/reports/place_check.txt: $(BUILD)/$(1)/placed.def scripts/check_layout.py
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/check_layout.py --level $(1) --def $(BUILD)/$(1)/placed.def \
+	  --config flow/$(1)/config.mk --chain-map $(BUILD)/$(1)/chain_map.json \
+	  $(if $(filter rewa_eq,$(1)),--other-chain-map $(BUILD)/eq_partition/chain_map.json) | tee $$@
+endef
+
+$(eval $(call layout,eq_partition,))
+$(eval $(call layout,rewa_eq,$(BUILD)/eq_partition/$(TOP_VIEWS).done $(BUILD)/rewa_eq/die.mk, \
+  $(VIEWS)/eq_partition.lef $(VIEWS)/eq_partition_slow.lib $(VIEWS)/eq_partition_fast.lib))
+
+# Top die from the partition's outline
+$(BUILD)/rewa_eq/die.mk: $(BUILD)/eq_partition/$(TOP_VIEWS).done scripts/floorplan_size.py flow/rewa_eq/config.mk
+	mkdir -p $(@D)
+	$(PYTHON) scripts/floorplan_size.py $(VIEWS)/eq_partition.lef \
+	  --channel $$(sed -n 's/^export COLUMN_CHANNEL = //p' flow/rewa_eq/config.mk) \
+	  --edge-x $$(sed -n 's/^export DIE_EDGE_X = //p' flow/rewa_eq/config.mk) \
+	  --edge-y $$(sed -n 's/^export DIE_EDGE_Y = //p' flow/rewa_eq/config.mk) > $@
+
+floorplan: $(BUILD)/eq_partition/floorplan.done
+place: $(foreach level,eq_partition rewa_eq, \
+  $(BUILD)/$(level)/reports/place_timing.txt $(BUILD)/$(level)/reports/place_check.txt)
+
+# Partition views, each corner in a session of its own, from the placement
+$(BUILD)/eq_partition/views.done: $(BUILD)/eq_partition/placed.def scripts/write_views.tcl
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  CORNER_NAME=$$corner STAGE=place ODB=$(call RESULTS,eq_partition)/3_place.odb VIEWS=$(VIEWS) \
+	    $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner; \
+	done
+	touch $@
+
+# Views of the routed partition replace those of its placement
+$(BUILD)/eq_partition/final_views.done: $(BUILD)/eq_partition/final.def scripts/write_views.tcl
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  CORNER_NAME=$$corner STAGE=final ODB=$(BUILD)/eq_partition/final.odb \
+	    SPEF=$(BUILD)/eq_partition/final.spef VIEWS=$(VIEWS) \
+	    $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner; \
+	done
+	touch $@
+
+views: $(BUILD)/eq_partition/views.done
+cts: $(BUILD)/eq_partition/cts.done $(BUILD)/rewa_eq/cts.done
+route: $(BUILD)/eq_partition/route.done $(BUILD)/rewa_eq/route.done
+final: $(BUILD)/eq_partition/final.def $(BUILD)/rewa_eq/final.def
+
+checks: $(BUILD)/eq_partition/reports/place_check.txt $(BUILD)/rewa_eq/reports/place_check.txt
+	for level in eq_partition rewa_eq; do \
+	  $(PYTHON) scripts/cell_counts.py $(BUILD)/$$level/placed.def --check; \
+	done
+
+# Layout pictures for the records
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+runs/%-placed.png: $(BUILD)/%/placed.def scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def=$< -rd image=$@ -rd width=800 \
+	  -rd lefs="$(LEFS) $(abspath $(wildcard $(VIEWS)/eq_partition.lef))"
+
+images: runs/eq_partition-placed.png runs/rewa_eq-placed.png
+
+clean:
+	rm -rf $(BUILD)/eq_partition $(BUILD)/rewa_eq $(BUILD)/flow
+
+FORCE:
