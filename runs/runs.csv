@@ -1,0 +1,20 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+001-first-synthesis,ce4b8ce,eq_partition,synth,-206,,,,,30426,129803
+001-first-synthesis,ce4b8ce,rewa_eq,synth,3,,,,,2021,13425
+001-mac-columns-2,ce4b8ce,eq_partition,synth,-288,,,,,25066,89653
+002-partition-placement,ce4b8ce,eq_partition,place,-318.5,-218486.9,4.4,,,,
+003-barred-cells,ce4b8ce,eq_partition,place,-262.9,-414192.9,3.4,,,,
+004-scan-enable-repair,ce4b8ce,eq_partition,place,-235.2,-117420.5,3.4,,,34739,145047
+005-partition-outline,ce4b8ce,eq_partition,place,-246.4,-106119.9,2.3,,,34544,145930
+007-top-placement,4a34b80,rewa_eq,place,-3487.2,-301939.9,7.3,,,,22196
+008-partition-route,7829e68,eq_partition,place,-257.6,-69736.5,4.8,,,35888,162461
+008-partition-route,7829e68,eq_partition,final,-275.8,-178913.3,1.4,2037,0,,159365
+008-partition-ring-delay,4a34b80,eq_partition,place,-248.1,-87002.2,2.5,,,,
+008-partition-ring-delay,4a34b80,eq_partition,final,-249.8,-154311.9,0.2,944,0,,168818
+009-top-clock-tree,4a34b80,rewa_eq,cts,-3488.5,-321511.7,13.6,,,,
+010-last-build,4a34b80,eq_partition,synth,-21,,,,,31874,132094
+010-last-build,4a34b80,eq_partition,place,-225.2,-40433.7,2.5,,,35608,153118
+010-last-build,4a34b80,eq_partition,final,-275.3,-139233.5,5.5,,0,,157278
+010-last-build,4a34b80,rewa_eq,synth,3,,,,,2021,13425
+010-last-build,4a34b80,rewa_eq,place,-3468.4,-292963.1,5.8,,,,21436
+010-last-build,4a34b80,rewa_eq,cts,-3474.5,-305580.3,14.9,,,,
