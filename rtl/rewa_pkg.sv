@@ -22,8 +22,8 @@ package rewa_pkg;
   localparam int CH_CREDITS = 8;
 
   // Scan
-  localparam int PART_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 3;
+  localparam int PART_SCAN_CHAINS = 24;
+  localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = PARTITIONS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // TAP
