@@ -170,7 +170,7 @@ place: $(foreach level,eq_partition rewa_eq, \
 # Partition views, each corner in a session of its own, from the placement
 $(BUILD)/eq_partition/views.done: $(BUILD)/eq_partition/placed.def scripts/write_views.tcl
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CORNER_NAME=$$corner STAGE=place ODB=$(call RESULTS,eq_partition)/3_place.odb VIEWS=$(VIEWS) \
 	    $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner; \
 	done
@@ -179,7 +179,7 @@ $(BUILD)/eq_partition/views.done: $(BUILD)/eq_partition/placed.def scripts/write
 # Views of the routed partition replace those of its placement
 $(BUILD)/eq_partition/final_views.done: $(BUILD)/eq_partition/final.def scripts/write_views.tcl
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CORNER_NAME=$$corner STAGE=final ODB=$(BUILD)/eq_partition/final.odb \
 	    SPEF=$(BUILD)/eq_partition/final.spef VIEWS=$(VIEWS) \
 	    $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner; \
@@ -210,3 +210,31 @@ clean:
 	rm -rf $(BUILD)/eq_partition $(BUILD)/rewa_eq $(BUILD)/flow
 
 FORCE:
+
+# Continuous integration: design and bench checks with mutants at both levels,
+# the flow at full size as far as each level goes, the layout and scan check,
+# slack against the pending list, early sign-off on the placed layouts, the
+# four-state reset check and equivalence
+CI_OUT := $(BUILD)/ci
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff lock
+	for level in rewa_eq eq_partition; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/$$level-function || exit 1; \
+	done
+	$(CHECK_XPROP)
+
+ci-flow:
+	$(MAKE) place checks $(BUILD)/eq_partition/reports/final_timing.txt
+	$(PYTHON) scripts/check_open_slack.py --level eq_partition \
+	  $(BUILD)/eq_partition/reports/place_timing.txt $(BUILD)/eq_partition/reports/final_timing.txt
+	$(PYTHON) scripts/check_open_slack.py --level rewa_eq $(BUILD)/rewa_eq/reports/place_timing.txt
+
+ci-early: ci-flow
+	for level in eq_partition rewa_eq; do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def \
+	    --out $(CI_OUT)/$$level-early || exit 1; \
+	done

@@ -6,8 +6,9 @@ Reviewers who had no part in the plan read it against the requirements and worke
 through it, one looking at ordinary operation, one at limits, errors and mode changes, and one at
 the budgets. A second reading of the plan added cases D12 to D15. Every finding below held for the
 plan and was fixed in it before design work. Testbench runs go by their names (workload, resets,
-channel_hold, registers, mbist, protocol, settings and reset_recovery), and a run marked planned
-does not exist yet.
+loads, registers, mbist, errors, settings and reset_access). The own checks are the four-state
+reset simulation, the floorplan and scan check, the MBIST fault test and flat timing. A check
+that is not written or not yet run says so in its row.
 
 .. list-table::
    :header-rows: 1
@@ -24,75 +25,75 @@ does not exist yet.
      - serious
      - Such a load is held until the tone's pass-two read and keeps its credit until then. The
        specification gives the longest hold.
-     - channel_hold (planned)
+     - loads
    * - D2
      - The first tone dealt to a partition needed the noise variance, but no partition port carried
        it.
      - serious
      - Each partition keeps its own copy of the settings, written by a broadcast frame and captured
        per block at the block's first tone.
-     - settings (planned)
+     - settings
    * - D3
      - With partition registers in the ring domain, a ring reset cleared settings and an erasure
        counter could miss events 16 core cycles apart.
      - moderate
      - Registers and counters live in the core domain, reached by request and acknowledge.
-     - resets, ring alone in mid-traffic (planned), registers (planned)
+     - resets, ring alone in mid-traffic, registers
    * - D4
      - A tone taken in the cycle the top left reset was lost in a partition still in reset, and loads
        on the spine at a reset returned credits above the full count.
      - serious
      - One pipelined reset wavefront per domain, so every unit leaves reset in the same cycle and the
        ports accept only from then.
-     - resets, each alone in mid-traffic (planned), reset_recovery (planned)
+     - resets, each alone in mid-traffic, reset_access
    * - D5
      - A gated partition clock with no traffic never clocked in its synchronous reset, so stale
        valids, a stuck ring write and a BIST that never ran followed.
      - serious
      - The partition's root clock runs free. Only datapath groups and macros are gated, with
        enables forced on during reset and BIST.
-     - four-state reset simulation (planned), registers and mbist before any traffic (planned)
+     - four-state reset simulation, registers and mbist before any traffic
    * - D6
      - A start left set restarted BIST over live traffic after a core reset, and a core reset could
        show done without fail.
      - serious
      - The start must be seen low after reset. A core reset clears neither done nor fail, the next
        start does. The ports are closed while BIST runs.
-     - mbist (planned), MBIST fault test (planned)
+     - mbist, MBIST fault test
    * - D7
      - The kit's 256x128 model ORs each write into the old word, so a march w0 over a 1 read back 1
        and a new channel mixed with the old one.
      - moderate
      - Whole-word models for both macros behind their wrappers, named as the sign-off macro models.
-     - mbist (planned), channel_hold (planned), MBIST fault test (planned)
+     - mbist, loads, MBIST fault test
    * - D8
      - Stitching by location could end a chain on a synchronizer's first stage, which fails the
        crossing check.
      - moderate
      - The stitcher keeps each synchronizer's stages consecutive and never last in a chain. The
        chain map lists them.
-     - floorplan and scan check (planned), shift simulation (planned), sign-off crossing check
+     - floorplan and scan check, shift simulation (not written yet), sign-off crossing check
    * - D9
      - At the symbol boundary a later block's pass one pre-empted an earlier block's pass two, and
        the last tone of that block finished at 2,850 cycles.
      - serious
      - Oldest-ready-first order. L is derived from the model's schedule at the boundary with margin
        below 3,072.
-     - workload over several symbols of 273 blocks, latency exactly L and no erasure (planned)
+     - workload over three symbols of 137 blocks (1 mod 8), latency exactly L and no erasure
    * - D10
      - A credit from column 3 crossed about 590 um in one cycle, 440 to 530 ps against the 400 ps
        outside budget.
      - moderate
      - Each spine stage registers credit returns westwards, and the counters cover the longer round
        trip.
-     - flat timing (planned), protocol with the channel port saturated (planned)
+     - flat timing (script written, not yet run on a routed top), loads, with the channel port held by credits
    * - D11
      - Four complex lanes per column at N = 4 came to 55,000 to 70,000 instances per partition
        against 41,000.
      - moderate
      - One pipelined complex multiply-accumulate lane per column, fed from operand registers. The
        outline is re-derived from the first synthesis.
-     - cell count of the first synthesis in the run table (planned)
+     - cell count of the first synthesis in the run table
    * - D12
      - A core reset just before tone 1,000 left partition 5 with a block of eight tones that never
        reached pass two. Its next load was held for good and ``ch_ready`` stayed low for every
@@ -101,7 +102,7 @@ does not exist yet.
      - After a core reset or BIST the top drops tones until tone_first. A block that gets a tone of
        another block before its twelfth tone is aborted, its tones leave as erasures and its held
        loads are freed.
-     - resets, core alone in mid-symbol (planned), reset_recovery (planned), mbist (planned)
+     - resets, core alone in mid-symbol, reset_access, mbist
    * - D13
      - Whether a tone used a new load depended on when the sequencer read the channel. A load at 250
        changed a tone that entered at 192, and a load accepted at 30 waited behind a hold and missed
@@ -111,18 +112,72 @@ does not exist yet.
        starts at the tone's arrival, loads to other words pass a held one, and ``ch_ready`` rises only
        when every partition has two free credits, so accepted beats reach the partition in port
        order.
-     - channel_hold (planned), protocol (planned)
+     - loads, errors
    * - D14
      - A two-flop synchronizer on ``trst_n`` kept the TAP in reset for the first two ``tck`` edges, so
        it missed the first TMS bits, and with ``tck`` stopped the reset did nothing.
      - serious
      - ``trst_n`` is not synchronized and resets the TAP asynchronously. The tester holds ``tms``
        high while ``trst_n`` rises.
-     - resets, TAP alone with IDCODE read from the first edge (planned), mbist (planned)
+     - resets, TAP alone with IDCODE read from the first edge, mbist
    * - D15
      - A noise-variance write acknowledged just before a core reset was written again after it, and
        with core reset held the ring still took frames for the core.
      - serious
      - The ring node sees the core reset through a synchronizer, refuses frames and cancels a
        pending request. After the reset the core accepts a new request only after seeing it low.
-     - resets, core alone with ring traffic (planned), reset_recovery (planned), registers (planned)
+     - resets, core alone with ring traffic, reset_access, registers
+
+Weaknesses found during implementation
+======================================
+
+These came out of the reference model's range study, the first syntheses and reading the RTL
+against the plan. None is fixed yet, and each stands as an open item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 32 21
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - The working matrix, the reciprocal's cap and W16 all end at 32, so a tone whose smallest
+       eigenvalue of G plus the noise variance lies below 2^-5 is inverted wrongly. With channel
+       entries of magnitude 0.3 to 0.7, 12.9% of tones lie more than half a level from a
+       floating-point MMSE at a noise variance of 2^-8, 1.7% at 2^-6 and none at 2^-3.
+     - serious
+     - Not fixed. The proposed change is G and A at 2^-14 in 24 bits, a reciprocal of 2^28 / d
+       capped at 2^23 - 1 and a per-tone shift of W16 kept in the vector store's spare bits. It
+       widens the lane multipliers, so it waits for the timing work.
+     - model range study (numbers above); the testbench uses noise variances of 2^-6 and more
+   * - W2
+     - The reliability rho stops at 32, so every layer above about 15 dB gets the same LLR
+       weight (median ratio to floating-point max-log LLRs 0.59 at 15 to 20 dB, 0.09 at 25 to
+       30 dB).
+     - moderate
+     - Not fixed. The proposed change takes nu from the exact product nv times W16[l][l] and a
+       wider normalized reciprocal.
+     - model range study
+   * - W3
+     - The reset value of LLR_SCALE (0x0100) drives most LLRs to plus or minus 31, and the reset
+       value of REFINE_STEP (1/12) leaves 0.47 of the channel error where 0x0AAA leaves 0.36.
+     - minor
+     - The host programs both before traffic. The integration notes give 0x000C and 0x0AAA.
+     - settings
+   * - W4
+     - Each tone's W16 is written to the inverse store but never read back. The lanes keep the
+       inverse in their own registers, so the two 64x256 macros of each partition serve only BIST.
+     - moderate
+     - Not fixed. Equalization can read W16 back into the lanes one word a cycle, as the plan's
+       operand registers intend, once the lane's timing has room.
+     - none yet
+   * - W5
+     - Each lane holds a whole tone's working set (about 3,200 flops), so the partition
+       synthesizes to about 132,000 cells against the planned 41,000 and the limit file's 82,000.
+     - serious
+     - Not fixed. MAC_COLUMNS = 2 gives about 90,000 cells but 2,346 cycles a block, which cannot
+       carry the 100 MHz carrier. The measured figure stands as the corrected planned size.
+     - cell counts in the run table

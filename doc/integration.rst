@@ -78,7 +78,10 @@ A sensible power-up order is the following:
    seen as ``ch_ready`` rising.
 3. Release ``trst_n`` with ``tms`` held high.
 4. Write the settings over the ring (a broadcast frame reaches all partitions), load the channels,
-   and start the tones with ``tone_first``.
+   and start the tones with ``tone_first``. The reset values of LLR_SCALE and REFINE_STEP are not
+   the ones to run with: LLR_SCALE = 0x0100 saturates most LLRs, so we recommend 0x000C (about two
+   LLR steps per natural-log unit) and REFINE_STEP = 0x0AAA, which the model found to leave less
+   channel error than the reset value.
 
 ``trst_n`` resets the TAP asynchronously and works with ``tck`` stopped, so a handset that leaves
 ``tck`` idle can keep ``trst_n`` low and the TAP stays harmless. The other resets may be asserted
@@ -155,10 +158,10 @@ total power of the workload run is recorded with the sign-off results.
 Test access
 ===========
 
-Scan has 83 chains (``SCAN_CHAINS``), ten in each partition and three at the top, shifted at
-100 MHz with ``scan_en`` and ``test_mode`` high. No chain holds more than 1,200 flops and every chain
-is within 5% of the longest. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, with chains 0 to
-79 in partition k div 10 and chains 80 to 82 at the top.
+Scan has 196 chains (``SCAN_CHAINS``), 24 in each partition and four at the top, shifted at
+100 MHz with ``scan_en`` and ``test_mode`` high. No chain may hold more than 1,200 flops and every
+chain must be within 5% of the longest. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, with
+chains 0 to 191 in partition k div 24 and chains 192 to 195 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +169,10 @@ is within 5% of the longest. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``
    * - Chains
      - Where
      - Flops per chain
-   * - 0 to 79
-     - ten per partition
+   * - 0 to 191
+     - 24 per partition
      - given in the chain map
-   * - 80 to 82
+   * - 192 to 195
      - top
      - given in the chain map
 

@@ -171,13 +171,13 @@ Top ports
      - both high in shift, both low otherwise
    * - ``scan_in``
      - in
-     - 83
+     - 196
      - shift
      - north
      - one bit per chain (``SCAN_CHAINS``)
    * - ``scan_out``
      - out
-     - 83
+     - 196
      - shift
      - north
      - one bit per chain. Tied low in the RTL and driven after stitching
@@ -500,8 +500,8 @@ Scan ports
 ==========
 
 In shift mode ``scan_en`` and ``test_mode`` are high, ``core_clk`` and ``ring_clk`` carry the
-tester's 100 MHz shift clock, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 10p
-to 10p+9 are the ten chains of partition p, and chains 80 to 82 are the top's. The chain map gives
+tester's 100 MHz shift clock, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 24p
+to 24p+23 are the 24 chains of partition p, and chains 192 to 195 are the top's. The chain map gives
 each chain's length and its flops in order. The outputs invert with respect to the inputs where a
 chain holds an odd number of inverting flops, which the chain map states.
 

@@ -349,19 +349,35 @@ first). A later block's pass one therefore never overtakes an earlier block's re
 two. With four lanes each tone of a quad has its own lane, and the lanes run the same program one
 cycle apart. With two lanes each lane takes two tones in turn.
 
-.. list-table:: Task lengths at N = 4 (planning estimates, replaced by the measured lengths)
+.. list-table:: Task lengths at N = 4
    :header-rows: 1
 
    * - Task
-     - Cycles
+     - Planning estimate (cycles)
+     - RTL (cycles)
    * - P1, one quad
      - 170
+     - 168
    * - R, one block
      - 170
+     - 136
    * - P2, one quad
      - 200
+     - 192 (the block's three quads run as one queue entry of 576)
+   * - Start of a task
+     - 4
+     - 0 when the next task is already queued, 2 when the task that just ended made it ready
+   * - Quad ready after its last tone reaches the partition's pins
+     - 0
+     - 14, first step one cycle later
    * - One block (3 P1 + R + 3 P2)
-     - 1,280 of the 1,536-cycle block period (83%)
+     - 1,308 of the 1,536-cycle block period (85%)
+     - 1,220 (79%)
+
+The reference model's schedule keeps the planning estimates, which are longer than the RTL's
+lengths by 88 cycles a block against 15 cycles of queueing, so the latency it derives is an upper
+bound for the RTL. The RTL's own test of the symbol boundary in the partition (blocks arriving at
+0, 192, 1,728 and 3,264) had its latest LLRs written 2,127 cycles after their tone reached the pins.
 
 Latency
 -------
@@ -411,12 +427,18 @@ We derive L from the worst case of the schedule, which is partition 0 at the sym
 
 The last tone to be ready is B's tone 8. It arrived at 320 and its quad's P2 ends at 2,608, a
 partition latency of 2,288 cycles. In terms of the task lengths this is
-6 P1 + 2 R + 6 P2 - 272 cycles, as long as the queue keeps the order above. Adding the top pipeline
-gives a least L of 2,298 cycles. With L = 2,600 the schedule has 302 cycles (13%) for task lengths
-longer than the estimates and for the lanes' offsets, and L stays 472 cycles below the
-specification's limit of 3,072. A lone block at full rate has a worst tone latency of 1,200
-cycles. The backlog after the boundary shrinks by 1,536 - 1,280 = 256 cycles a block, so block 24
-(arriving at 4,800) is delayed by 320 cycles and block 40 finds the partition idle.
+6 P1 + 2 R + 6 P2 - 272 cycles, as long as the queue keeps the order above. The reference model's
+schedule (``python3 model/schedule.py``), which adds the start overhead of every task and runs
+every carrier size, gives a worst partition latency of 2,344 cycles, both at K = 273 and over all
+supported carrier sizes (the worst is also reached at K = 41). Adding the top pipeline gives a
+least L of 2,354 cycles. With L = 2,600 the schedule keeps 246 cycles (about 10%) for anything the
+estimates miss, and L stays 472 cycles below the specification's limit of 3,072. A lone block at
+full rate has a worst tone latency of about 1,200 cycles.
+
+A carrier size is supported when no partition gets more blocks in a symbol than it can finish in
+that symbol's time. At N = 4 with the planning estimates these are K = 7 to 8, 14 to 16, 21 to 24,
+28 to 32 and 35 to 273. CARRIER_BLOCKS accepts 1 to 273, and a carrier outside the supported sizes
+runs but can produce erasures at full tone rate.
 
 Other partitions are less loaded. For a carrier of K blocks the shortest distance between a
 partition's last block and the next symbol's block for it is 192 cycles only for partition 0 and
@@ -616,8 +638,9 @@ Scan
 
 Every flop except the reset synchronizers and the TAP is on a scan chain. Flops become ``SDFHx1``
 after the floorplan (QN output only, so chains invert) and are stitched in placement order after
-global placement. There are ``SCAN_CHAINS`` = 8 x 10 + 3 = 83 chains, ten in each partition and three
-at the top. No chain has more than 1,200 flops, and every chain of both levels is within 5% of the
+global placement. There are ``SCAN_CHAINS`` = 8 x 24 + 4 = 196 chains, 24 in each partition and four
+at the top, which at the measured 25,441 partition flops and 4,261 top flops gives about 1,060 and
+1,065 flops a chain. No chain has more than 1,200 flops, and every chain of both levels is within 5% of the
 longest. A ``DLLx1`` lockup latch sits wherever a chain changes clock domain or level, and partition
 chains end on their lockup latch inside the partition. The stitcher keeps the stages of each
 synchronizer consecutive and never ends a chain on one. The chain map lists every chain with its

@@ -22,6 +22,7 @@ export ADDITIONAL_LIBS += $(MACRO_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
 # The outline holds the macros (13,095 um2) and the placed cells with taps,
