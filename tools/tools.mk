@@ -21,3 +21,4 @@ SIM_VERSION_CMD := $(SIM_EXE) --version
 # Equivalence
 EQUIV_EXE := eqcheck
 EQUIV_VERSION_CMD := $(EQUIV_EXE) --version
+CHECK_XPROP := tools/check_xprop.sh
