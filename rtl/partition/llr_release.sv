@@ -87,15 +87,25 @@ module llr_release #(
 
   assign head_entry = head_pointer < 6'(DEPTH) ? queue[head_pointer] : '0;
 
-  // The head entry is registered, with its take time, to keep the queue's select out of the
-  // take compare. It lags the pointer by a cycle, which is harmless because takes are at least
-  // sixteen cycles apart and an entry is due thousands of cycles after it is written.
+  // The head entry is registered, and its take time a cycle later, to keep the queue's select
+  // out of the take compare. They lag the pointer by up to two cycles, which is harmless because
+  // takes are at least sixteen cycles apart and an entry is due thousands of cycles after it is
+  // written.
   always_ff @(posedge clock) begin
     head <= head_entry;
-    head_take <= head_entry.due - 12'(LEAD);
+    head_take <= head.due - 12'(LEAD);
   end
 
-  assign take = count != '0 && now == head_take;
+  // The take is registered from the compare of the cycle before. The head and its take time
+  // stay unchanged for a cycle around every take, so the registered take fires in the same cycle
+  // as the direct compare would.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      take <= 1'b0;
+    end else begin
+      take <= count != '0 && now + 12'd1 == head_take;
+    end
+  end
 
   function automatic logic [5:0] advance(input logic [5:0] pointer);
     return pointer == 6'(DEPTH - 1) ? 6'd0 : pointer + 6'd1;
@@ -135,7 +145,22 @@ module llr_release #(
   logic [2:0]   read_delay;
   logic [191:0] llr_buffer;
 
-  assign taken_ready = ready[head.slot][head.tone] && !slot_aborted[head.slot];
+  // Whether the head tone's LLRs are written is also registered, with the write of this cycle
+  // let through, so that the table select stays out of the take.
+  logic head_written;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      head_written <= 1'b0;
+    end else if (allocate && allocate_slot == head.slot) begin
+      head_written <= 1'b0;
+    end else begin
+      head_written <= ready[head.slot][head.tone]
+                      || (llr_written && llr_slot == head.slot && llr_tone == head.tone);
+    end
+  end
+
+  assign taken_ready = head_written && !slot_aborted[head.slot];
   assign leave = pending && now == pending_due;
 
   always_ff @(posedge clock) begin

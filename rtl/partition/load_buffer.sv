@@ -144,6 +144,15 @@ module load_buffer (
   logic       free_found;
   logic [2:0] release_entry;
   logic       release_found;
+  logic       entry_held [HOLD_ENTRIES];
+
+  // Hold check of every entry, registered
+  always_ff @(posedge clock) begin
+    for (int h = 0; h < HOLD_ENTRIES; h++) begin
+      entry_held[h] <= must_hold(hold_block[h], hold_index[h], slot_blocks, slot_valid,
+                                 slot_aborted, arrived, read_done);
+    end
+  end
 
   always_comb begin
     hold_match = 1'b0;
@@ -161,8 +170,7 @@ module load_buffer (
         free_found = 1'b1;
         free_entry = 3'(h);
       end
-      if (hold_valid[h] && !must_hold(hold_block[h], hold_index[h], slot_blocks, slot_valid,
-                                      slot_aborted, arrived, read_done)) begin
+      if (hold_valid[h] && !entry_held[h]) begin
         release_found = 1'b1;
         release_entry = 3'(h);
       end
@@ -204,14 +212,36 @@ module load_buffer (
   assign write_data = head.data;
   assign pop = write_request && write_accept;
 
-  // Moves from the hold area, started only with an empty queue so that the word finds a place
+  // Moves from the hold area, started only with an empty queue so that the word finds a place.
+  // The release check is registered twice, per entry and then as a choice, to keep it out of
+  // the store's port choice. It is not taken within two cycles of a pop or a move that changed
+  // the hold table, so a registered choice never names an entry freed or refilled since.
   logic       move_busy;
   logic [2:0] move_entry;
   logic [2:0] move_wait;
+  logic       table_changed;
+  logic       release_ready;
+  logic [2:0] release_ready_entry;
+  logic       release_ready_bank;
 
-  assign move_request = !move_busy && queue_count == '0 && release_found;
-  assign move_bank = hold_block[release_entry][0];
-  assign move_address = HOLD_BASE + 8'(release_entry);
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      table_changed <= 1'b0;
+      release_ready <= 1'b0;
+    end else begin
+      table_changed <= pop || push_move;
+      release_ready <= release_found && !pop && !push_move && !table_changed;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    release_ready_entry <= release_entry;
+    release_ready_bank <= hold_block[release_entry][0];
+  end
+
+  assign move_request = !move_busy && queue_count == '0 && release_ready;
+  assign move_bank = release_ready_bank;
+  assign move_address = HOLD_BASE + 8'(release_ready_entry);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -221,7 +251,7 @@ module load_buffer (
     end else if (move_request && move_accept) begin
       move_busy <= 1'b1;
       move_wait <= 3'd3;
-      move_entry <= release_entry;
+      move_entry <= release_ready_entry;
     end else if (move_busy) begin
       move_wait <= move_wait - 3'd1;
       if (move_wait == 3'd1) begin

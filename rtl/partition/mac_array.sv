@@ -63,7 +63,7 @@ module mac_array
   logic [35:0]  lane_error_value [MAC_COLUMNS];
   logic [31:0]  lane_decision [MAC_COLUMNS];
   logic         lane_inverse_write [MAC_COLUMNS];
-  logic [511:0] lane_inverse_data [MAC_COLUMNS];
+  logic [575:0] lane_matrix_word [MAC_COLUMNS];
   logic         lane_vector_write [MAC_COLUMNS];
   logic [255:0] lane_vector_data [MAC_COLUMNS];
 
@@ -84,14 +84,15 @@ module mac_array
       .error_value         (lane_error_value[n]),
       .error_decision      (lane_decision[n]),
       .inverse_write       (lane_inverse_write[n]),
-      .inverse_data        (lane_inverse_data[n]),
+      .matrix_word         (lane_matrix_word[n]),
       .vector_write        (lane_vector_write[n]),
       .vector_data         (lane_vector_data[n])
     );
   end
 
   // Merge of the lanes' outputs; at most one lane drives each in a cycle
-  logic [23:0] recip_value;
+  logic [23:0]  recip_value;
+  logic [575:0] matrix_word;
 
   always_comb begin
     recip_value = '0;
@@ -99,7 +100,7 @@ module mac_array
     error_antenna = '0;
     error_value = '0;
     error_decision = '0;
-    inverse_data = '0;
+    matrix_word = '0;
     vector_data = '0;
     for (int n = 0; n < MAC_COLUMNS; n++) begin
       recip_value |= lane_recip_value[n];
@@ -107,8 +108,35 @@ module mac_array
       error_antenna |= lane_error_valid[n] ? lane_error_antenna[n] : '0;
       error_value |= lane_error_valid[n] ? lane_error_value[n] : '0;
       error_decision |= lane_error_valid[n] ? lane_decision[n] : '0;
-      inverse_data |= lane_inverse_write[n] ? lane_inverse_data[n] : '0;
+      matrix_word |= lane_inverse_write[n] ? lane_matrix_word[n] : '0;
       vector_data |= lane_vector_write[n] ? lane_vector_data[n] : '0;
+    end
+  end
+
+  // Inverse word. The merged matrix is registered here, between the lanes and the store, and
+  // rounded to its 16-bit form after the register, so the store takes it a cycle after the
+  // lane's write step.
+  logic [575:0] inverse_matrix;
+
+  function automatic logic [15:0] to_inverse(input logic signed [17:0] value);
+    logic signed [16:0] rounded;
+    rounded = 17'((19'(value) + 19'sd2) >>> 2);
+    if (rounded > 17'sd32767) begin
+      return 16'h7fff;
+    end else if (rounded < -17'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  always_ff @(posedge lane_clock) begin
+    inverse_matrix <= matrix_word;
+  end
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      inverse_data[32*e +: 32] = {to_inverse(inverse_matrix[36*e+18 +: 18]),
+                                  to_inverse(inverse_matrix[36*e +: 18])};
     end
   end
 

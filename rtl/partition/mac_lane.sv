@@ -23,7 +23,7 @@ module mac_lane
   output logic [35:0]        error_value,
   output logic [31:0]        error_decision,
   output logic               inverse_write,
-  output logic [511:0]       inverse_data,
+  output logic [575:0]       matrix_word,
   output logic               vector_write,
   output logic [255:0]       vector_data
 );
@@ -68,10 +68,8 @@ module mac_lane
   logic [31:0]        previous_decision;
   logic               tone_parity;
 
-  // Inverse in 16-bit form
-  logic signed [15:0] inverse_i [16];
-  logic signed [15:0] inverse_q [16];
-
+  // Inverse in 16-bit form. The matrix leaves whole, and the array forms the store word once
+  // for all lanes.
   function automatic logic signed [15:0] to_inverse(input logic signed [17:0] value);
     logic signed [16:0] rounded;
     rounded = 17'((19'(value) + 19'sd2) >>> 2);
@@ -85,9 +83,7 @@ module mac_lane
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      inverse_i[e] = to_inverse(matrix_i[e]);
-      inverse_q[e] = to_inverse(matrix_q[e]);
-      inverse_data[32*e +: 32] = {inverse_i[e], inverse_q[e]};
+      matrix_word[36*e +: 36] = {matrix_i[e], matrix_q[e]};
     end
   end
 
@@ -104,8 +100,8 @@ module mac_lane
   typedef struct packed {
     logic [15:0] channel;
     logic [15:0] matrix;
-    logic [15:0] inverse;
-    logic [15:0] inverse_diagonal;
+    logic        inverse;
+    logic        inverse_quadrature;
     logic [3:0]  estimate;
     logic [3:0]  bias;
     logic [3:0]  reliability;
@@ -154,9 +150,8 @@ module mac_lane
     end else begin
       a_select.channel <= one_hot16(instruction_in.a_source == A_CHANNEL, instruction_in.a_index);
       a_select.matrix <= one_hot16(instruction_in.a_source == A_MATRIX, instruction_in.a_index);
-      a_select.inverse <= one_hot16(instruction_in.a_source == A_INVERSE, instruction_in.a_index);
-      a_select.inverse_diagonal <= one_hot16(instruction_in.a_source == A_INVERSE_DIAGONAL,
-                                             instruction_in.a_index);
+      a_select.inverse <= instruction_in.a_source == A_INVERSE || instruction_in.a_source == A_INVERSE_DIAGONAL;
+      a_select.inverse_quadrature <= instruction_in.a_source == A_INVERSE;
       a_select.estimate <= one_hot4(instruction_in.a_source == A_ESTIMATE, instruction_in.a_index[1:0]);
       a_select.bias <= one_hot4(instruction_in.a_source == A_BIAS, instruction_in.a_index[1:0]);
       a_select.reliability <= one_hot4(instruction_in.a_source == A_RELIABILITY, instruction_in.a_index[1:0]);
@@ -180,6 +175,16 @@ module mac_lane
     end
   end
 
+  // Inverse operand, picked a cycle ahead from the incoming instruction so that the 16-bit form
+  // stays out of the operand select. The inverse is only read in the tail, at least six cycles
+  // after its last matrix write, so the early read sees the same value.
+  logic signed [15:0] inverse_operand_i, inverse_operand_q;
+
+  always_ff @(posedge clock) begin
+    inverse_operand_i <= to_inverse(matrix_i[instruction_in.a_index]);
+    inverse_operand_q <= to_inverse(matrix_q[instruction_in.a_index]);
+  end
+
   logic signed [17:0] a_i, a_q, b_i, b_q, c_i, c_q;
   logic signed [17:0] limited_bias [4];
 
@@ -189,8 +194,10 @@ module mac_lane
       limited_bias[l] = bias[l] > 24'sd4096 ? 18'sd4096 : bias[l][17:0];
     end
 
-    a_i = {18{a_select.distance}} & distance_i;
-    a_q = {18{a_select.distance}} & distance_q;
+    a_i = ({18{a_select.distance}} & distance_i)
+        | ({18{a_select.inverse}} & 18'(inverse_operand_i));
+    a_q = ({18{a_select.distance}} & distance_q)
+        | ({18{a_select.inverse_quadrature}} & 18'(inverse_operand_q));
     b_i = ({18{b_select.pivot}} & pivot)
         | ({18{b_select.noise}} & {2'b00, noise_var})
         | ({18{b_select.llr_scale}} & {2'b00, llr_scale})
@@ -201,11 +208,9 @@ module mac_lane
     c_q = '0;
     for (int e = 0; e < 16; e++) begin
       a_i |= ({18{a_select.channel[e]}} & 18'(channel_i[e]))
-           | ({18{a_select.matrix[e]}} & matrix_i[e])
-           | ({18{a_select.inverse[e] | a_select.inverse_diagonal[e]}} & 18'(inverse_i[e]));
+           | ({18{a_select.matrix[e]}} & matrix_i[e]);
       a_q |= ({18{a_select.channel[e]}} & 18'(channel_q[e]))
-           | ({18{a_select.matrix[e]}} & matrix_q[e])
-           | ({18{a_select.inverse[e]}} & 18'(inverse_q[e]));
+           | ({18{a_select.matrix[e]}} & matrix_q[e]);
       b_i |= ({18{b_select.channel[e]}} & 18'(channel_i[e]))
            | ({18{b_select.matrix[e]}} & matrix_i[e]);
       b_q |= ({18{b_select.channel[e]}} & 18'(channel_q[e]))

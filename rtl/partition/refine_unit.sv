@@ -170,7 +170,8 @@ module refine_unit
   logic signed [SUM-1:0] selected_i, selected_q;
   logic signed [37:0]    scaled_i, scaled_q;
   logic signed [17:0]    limited_i, limited_q;
-  logic signed [26:0]    low_i, low_q, high_i, high_q;
+  logic signed [21:0]    part_i [4];
+  logic signed [21:0]    part_q [4];
   logic signed [17:0]    update_i [16];
   logic signed [17:0]    update_q [16];
 
@@ -217,16 +218,23 @@ module refine_unit
     scaled_q <= 38'(selected_q) * 38'sd314;
     limited_i <= round_limit(scaled_i);
     limited_q <= round_limit(scaled_q);
-    low_i <= 27'(limited_i * $signed({1'b0, step[7:0]}));
-    low_q <= 27'(limited_q * $signed({1'b0, step[7:0]}));
-    high_i <= 27'(limited_i * $signed({1'b0, step[15:8]}));
-    high_q <= 27'(limited_q * $signed({1'b0, step[15:8]}));
+    for (int n = 0; n < 4; n++) begin
+      part_i[n] <= 22'(limited_i * $signed({1'b0, step[4*n +: 4]}));
+      part_q[n] <= 22'(limited_q * $signed({1'b0, step[4*n +: 4]}));
+    end
   end
 
+  // Step products from the four nibble products
   logic signed [35:0] step_product_i, step_product_q;
 
-  assign step_product_i = (36'(high_i) <<< 8) + 36'(low_i);
-  assign step_product_q = (36'(high_q) <<< 8) + 36'(low_q);
+  always_comb begin
+    step_product_i = '0;
+    step_product_q = '0;
+    for (int n = 0; n < 4; n++) begin
+      step_product_i += 36'(part_i[n]) <<< (4 * n);
+      step_product_q += 36'(part_q[n]) <<< (4 * n);
+    end
+  end
 
   always_ff @(posedge unit_clock) begin
     for (int e = 0; e < 16; e++) begin
@@ -237,16 +245,34 @@ module refine_unit
     end
   end
 
-  // Write-back: read tone x at 4x, write it at 4x + 6
+  // Write-back: read tone x at 4x, write it at 4x + 6. The requests and the address are
+  // registered from the count of the next cycle, so that the store's port choice starts at flops.
+  logic [6:0] next_count;
   logic [6:0] back;
   logic [3:0] read_tone, write_tone;
+  logic       read_next, write_next;
   logic       read_now, write_now;
 
-  assign back = count - 7'(FINALIZE);
-  assign read_now = busy && count >= 7'(FINALIZE) && back[1:0] == 2'd0 && back < 7'd48;
-  assign write_now = busy && count >= 7'(FINALIZE + 6) && back[1:0] == 2'd2;
+  assign next_count = count + 7'd1;
+  assign back = next_count - 7'(FINALIZE);
+  assign read_next = next_count >= 7'(FINALIZE) && back[1:0] == 2'd0 && back < 7'd48;
+  assign write_next = next_count >= 7'(FINALIZE + 6) && back[1:0] == 2'd2;
   assign read_tone = 4'(back >> 2);
   assign write_tone = 4'((back - 7'd6) >> 2);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || finish || !busy) begin
+      read_now <= 1'b0;
+      write_now <= 1'b0;
+    end else begin
+      read_now <= read_next;
+      write_now <= write_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    channel_address <= task_word + 8'(write_next ? write_tone : read_tone);
+  end
 
   function automatic logic signed [11:0] add_limit(input logic signed [11:0] h, input logic signed [17:0] d);
     logic signed [18:0] total;
@@ -285,6 +311,5 @@ module refine_unit
   assign channel_request = read_now || write_now;
   assign channel_write = write_now;
   assign channel_bank = task_bank;
-  assign channel_address = task_word + 8'(write_now ? write_tone : read_tone);
 
 endmodule

@@ -159,30 +159,61 @@ module tone_sequencer
     end
   end
 
+  logic [7:0] next_step;
+
+  always_comb begin
+    next_step = step;
+    if (pop || (!task_end && last_step)) begin
+      next_step = '0;
+    end else if (!task_end && running) begin
+      next_step = step + 8'd1;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       running <= 1'b0;
       step <= '0;
       turn <= '0;
       current <= '0;
-    end else if (pop) begin
-      // A task of an aborted block is dropped when it reaches the head.
-      running <= !slot_aborted[head.slot];
-      current <= head;
-      step <= '0;
-      turn <= '0;
-    end else if (task_end) begin
-      running <= 1'b0;
-    end else if (last_step) begin
-      step <= '0;
-      if (turn == 2'(TURNS - 1)) begin
+    end else begin
+      step <= next_step;
+      if (pop) begin
+        // A task of an aborted block is dropped when it reaches the head.
+        running <= !slot_aborted[head.slot];
+        current <= head;
         turn <= '0;
-        current.quad <= current.quad + 2'd1;
-      end else begin
-        turn <= turn + 2'd1;
+      end else if (task_end) begin
+        running <= 1'b0;
+      end else if (last_step) begin
+        if (turn == 2'(TURNS - 1)) begin
+          turn <= '0;
+          current.quad <= current.quad + 2'd1;
+        end else begin
+          turn <= turn + 2'd1;
+        end
       end
-    end else if (running) begin
-      step <= step + 8'd1;
+    end
+  end
+
+  // Phases of the program and the tail step, registered from the next step so that the decode
+  // starts at flops rather than at compares of the step.
+  logic       gram_phase;
+  logic       invert_phase;
+  logic       tail_phase;
+  logic [7:0] tail;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      gram_phase <= 1'b0;
+      invert_phase <= 1'b0;
+      tail_phase <= 1'b0;
+      tail <= 8'(-TAIL_START);
+    end else begin
+      gram_phase <= next_step >= 8'd3 && next_step < 8'(INVERT_START);
+      invert_phase <= next_step >= 8'(INVERT_START) && next_step < 8'(TAIL_START);
+      tail_phase <= next_step >= 8'(TAIL_START);
+      tail <= next_step - 8'(TAIL_START);
     end
   end
 
@@ -417,7 +448,6 @@ module tone_sequencer
   logic              inverse_write_burst;
   logic [3:0]        burst_tone;
   logic [5:0]        gram_step;
-  logic [7:0]        tail;
   logic [3:0]        equalize_step;
   logic [3:0]        llr_step;
   logic [1:0]        n1, n2, n3;
@@ -433,7 +463,6 @@ module tone_sequencer
     n1 = invert_k + 2'd1;
     n2 = invert_k + 2'd2;
     n3 = invert_k + 2'd3;
-    tail = step - 8'(TAIL_START);
     equalize_step = 4'(tail - 8'd21);
     llr_step = 4'(tail - 8'd56);
     error_step = 4'(step - 8'd3);
@@ -447,7 +476,7 @@ module tone_sequencer
         next.load_channel = 1'b1;
         next.load_vector = 1'b1;
       end
-      if (step >= 8'd3 && step < 8'(INVERT_START)) begin
+      if (gram_phase) begin
         unique case (gram_step[5:2])
           4'd0: next = op_gram(2'd0, 2'd0, gram_step[1:0]);
           4'd1: next = op_gram(2'd0, 2'd1, gram_step[1:0]);
@@ -469,7 +498,7 @@ module tone_sequencer
       end
 
       // Inversion, four steps of 17 with the next pivot computed first
-      if (step >= 8'(INVERT_START) && step < 8'(TAIL_START)) begin
+      if (invert_phase) begin
         unique case (invert_j)
           5'd0: next = op_row(invert_k, n1);
           5'd1: next = op_row(invert_k, n2);
@@ -502,7 +531,7 @@ module tone_sequencer
     end
 
     // Pass one tail
-    if (running && current.kind == TASK_PASS_ONE && step >= 8'(TAIL_START)) begin
+    if (running && current.kind == TASK_PASS_ONE && tail_phase) begin
       unique case (tail)
         8'd0: next = op_bias(2'd0);
         8'd5: next = op_bias(2'd1);
@@ -540,13 +569,13 @@ module tone_sequencer
       if (tail == 8'd53) begin
         vector_write_burst = 1'b1;
       end
-      if (tail == 8'd4) begin
+      if (tail == 8'd5) begin
         inverse_write_burst = 1'b1;
       end
     end
 
     // Pass two tail
-    if (running && current.kind == TASK_PASS_TWO && step >= 8'(TAIL_START)) begin
+    if (running && current.kind == TASK_PASS_TWO && tail_phase) begin
       unique case (tail)
         8'd0: next = op_bias(2'd0);
         8'd5: next = op_bias(2'd1);
@@ -609,7 +638,7 @@ module tone_sequencer
       if (tail == 8'd77) begin
         vector_write_burst = 1'b1;
       end
-      if (tail == 8'd4) begin
+      if (tail == 8'd5) begin
         inverse_write_burst = 1'b1;
       end
     end

@@ -96,21 +96,30 @@ module channel_ingress
     end
   end
 
-  // Block, first half
+  // Block, first part
   // With u = tone div 4 = 16h + l, the block u div 3 is 5h + (h + l) div 3 and
-  // u mod 3 is (h + l) mod 3. The sum is taken here and the rest in the deal
-  // stage.
-  logic [5:0] quad_high;
-  logic [6:0] quad_sum;
+  // u mod 3 is (h + l) mod 3. The division is done here, and the deal stage
+  // only adds 5h. 43 / 128 gives div 3 exactly for every sum below 128.
+  logic [5:0]  quad_high;
+  logic [6:0]  quad_sum;
+  logic [13:0] sum_product;
+  logic [4:0]  sum_third;
+  logic [1:0]  sum_remainder;
+  logic [8:0]  block_base;
 
   assign quad_high = port_tone[11:6];
   assign quad_sum = 7'(quad_high) + 7'(port_tone[5:2]);
+  assign sum_product = 14'(quad_sum) * 14'd43;
+  assign sum_third = 5'(sum_product >> 7);
+  assign sum_remainder = 2'(quad_sum - 7'(3 * sum_third));
+  assign block_base = 9'({quad_high, 2'b00}) + 9'(quad_high);
 
   // Check register
   logic         check_valid;
   logic         check_half;
-  logic [5:0]   check_high;
-  logic [6:0]   check_sum;
+  logic [8:0]   check_base;
+  logic [4:0]   check_third;
+  logic [1:0]   check_remainder;
   logic [1:0]   check_low;
   logic [191:0] check_data;
 
@@ -124,31 +133,24 @@ module channel_ingress
     end
   end
 
-  // The data registers load on any beat at the port, to keep the pairing
-  // logic off their enables.
+  // The data registers load in every cycle, like the port registers, so
+  // that neither the pairing logic nor the port valid reaches their enables.
+  // The deal register takes them in the cycle after the port.
   always_ff @(posedge core_clk) begin
-    if (port_valid) begin
-      check_half <= port_half;
-      check_high <= quad_high;
-      check_sum <= quad_sum;
-      check_low <= port_tone[1:0];
-      check_data <= port_data;
-    end
+    check_half <= port_half;
+    check_base <= block_base;
+    check_third <= sum_third;
+    check_remainder <= sum_remainder;
+    check_low <= port_tone[1:0];
+    check_data <= port_data;
   end
 
   // Block and tone index
-  // 43 / 128 gives div 3 exactly for every sum below 128.
-  logic [13:0] sum_product;
-  logic [4:0]  sum_third;
-  logic [1:0]  sum_remainder;
   logic [8:0]  tone_block;
   logic [3:0]  tone_index;
 
-  assign sum_product = 14'(check_sum) * 14'd43;
-  assign sum_third = 5'(sum_product >> 7);
-  assign sum_remainder = 2'(check_sum - 7'(3 * sum_third));
-  assign tone_block = 9'({check_high, 2'b00}) + 9'(check_high) + 9'(sum_third);
-  assign tone_index = {sum_remainder, check_low};
+  assign tone_block = check_base + 9'(check_third);
+  assign tone_index = {check_remainder, check_low};
 
   // Deal register
   // deal_half has a reset because the credit take reads it beside deal_valid.
@@ -164,12 +166,12 @@ module channel_ingress
     end
   end
 
+  // The spine takes these only with a deal valid, so they load in every cycle
+  // and check_valid does not reach their enables.
   always_ff @(posedge core_clk) begin
-    if (check_valid) begin
-      deal_block <= tone_block[8:3];
-      deal_index <= tone_index;
-      deal_data <= check_data;
-    end
+    deal_block <= tone_block[8:3];
+    deal_index <= tone_index;
+    deal_data <= check_data;
   end
 
   // Credit counters

@@ -93,13 +93,12 @@ module tone_ingress
     end
   end
 
-  // The data registers load on any tone at the port, to keep the accept
-  // logic off their enables.
+  // The data registers load in every cycle, so that neither the accept logic
+  // nor the port valid reaches their enables; every use is qualified by
+  // accept_valid.
   always_ff @(posedge core_clk) begin
-    if (port_valid) begin
-      accept_first <= port_first;
-      accept_data <= port_data;
-    end
+    accept_first <= port_first;
+    accept_data <= port_data;
   end
 
   // Carrier size, sampled at tone_first
@@ -129,12 +128,16 @@ module tone_ingress
   logic       block_at_last;
   logic       last_index;
 
-  // The wrap tests are registered from the count. That is safe because the
-  // count changes only with a tone and the next tone comes 16 cycles later.
-  // A tone with tone_first has index 0 and never ends a block.
+  logic [8:0] next_block;
+
+  // The wrap tests and the next block number are registered from the count.
+  // That is safe because the count changes only with a tone and the next tone
+  // comes 16 cycles later. A tone with tone_first has index 0 and never ends a
+  // block.
   always_ff @(posedge core_clk) begin
     index_at_last <= (count_index == 4'(TONES_PER_BLOCK - 1));
     block_at_last <= (count_block >= symbol_last);
+    next_block <= count_block + 9'd1;
   end
 
   assign tone_index = accept_first ? 4'd0 : count_index;
@@ -156,7 +159,7 @@ module tone_ingress
         count_block <= tone_block;
       end else if (!block_at_last) begin
         count_index <= 4'd0;
-        count_block <= tone_block + 9'd1;
+        count_block <= next_block;
       end else begin
         count_index <= 4'd0;
         count_block <= 9'd0;
@@ -175,13 +178,13 @@ module tone_ingress
     end
   end
 
+  // The spine takes these only with a deal valid, so they load in every cycle
+  // and accept_valid does not reach their enables.
   always_ff @(posedge core_clk) begin
-    if (accept_valid) begin
-      deal_first <= accept_first;
-      deal_block <= tone_block[8:3];
-      deal_index <= tone_index;
-      deal_data <= accept_data;
-    end
+    deal_first <= accept_first;
+    deal_block <= tone_block[8:3];
+    deal_index <= tone_index;
+    deal_data <= accept_data;
   end
 
 endmodule
