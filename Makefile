@@ -232,9 +232,12 @@ ci-flow:
 	$(PYTHON) scripts/check_open_slack.py --level eq_partition \
 	  $(BUILD)/eq_partition/reports/place_timing.txt $(BUILD)/eq_partition/reports/final_timing.txt
 	$(PYTHON) scripts/check_open_slack.py --level rewa_eq $(BUILD)/rewa_eq/reports/place_timing.txt
+	$(MAKE) equiv
 
 ci-early: ci-flow
 	for level in eq_partition rewa_eq; do \
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def \
 	    --out $(CI_OUT)/$$level-early || exit 1; \
 	done
+
+include tools/equiv.mk

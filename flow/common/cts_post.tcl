@@ -102,10 +102,12 @@ proc branch_nets {sink depth} {
   for {set level 0} {$level <= $depth && $net ne "NULL"} {incr level} {
     lappend nets $net
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF|CKBUF|CKINV|HB|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    # The climb stops at a clock gate, so a tap never takes a macro's clock
+    # from above its gate.
+    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF|CKBUF|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set net [[[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return $nets
 }

@@ -112,6 +112,9 @@ foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {[string match SDF* $master_name]} {
     if {$off_chain_pattern ne "" && [regexp $off_chain_pattern $name]} {
+      # The scan input of an off-chain flop takes its own data input, so the
+      # flop captures the same value whatever scan_en is, and no pin floats.
+      [$inst findITerm SI] connect [[$inst findITerm D] getNet]
       lappend off_chain [dict create name $name cell $master_name \
         reason "test access port, clocked by tck and reset by trst_n"]
       continue
