@@ -232,6 +232,8 @@ ci-flow:
 	$(PYTHON) scripts/check_open_slack.py --level eq_partition \
 	  $(BUILD)/eq_partition/reports/place_timing.txt $(BUILD)/eq_partition/reports/final_timing.txt
 	$(PYTHON) scripts/check_open_slack.py --level rewa_eq $(BUILD)/rewa_eq/reports/place_timing.txt
+	$(PYTHON) scripts/check_route_drc.py --level eq_partition \
+	  $(BUILD)/flow/reports/asap7/eq_partition/base/5_route_drc.rpt
 	$(MAKE) equiv
 
 ci-early: ci-flow

@@ -18,3 +18,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 010-last-build,4a34b80,rewa_eq,synth,3,,,,,2021,13425
 010-last-build,4a34b80,rewa_eq,place,-3468.4,-292963.1,5.8,,,,21436
 010-last-build,4a34b80,rewa_eq,cts,-3474.5,-305580.3,14.9,,,,
+020-clean-build,dbfe821,eq_partition,synth,,,,,,,130460
+020-clean-build,dbfe821,eq_partition,place,-237.1,-49740.9,2.6,,,,
+020-clean-build,dbfe821,eq_partition,final,-247.2,-79277.3,2.9,463,0,,
+020-clean-build,dbfe821,rewa_eq,synth,,,,,,,12882
+020-clean-build,dbfe821,rewa_eq,place,-3449.1,-689688.1,7.2,,,,
