@@ -22,6 +22,7 @@ module rewa_tb;
   localparam logic [7:0] ACTION_RING_SCRIPT = 8'h01;
   localparam logic [7:0] ACTION_RING_RESET = 8'h02;
   localparam logic [7:0] ACTION_TAP_RESET = 8'h03;
+  localparam logic [7:0] ACTION_BIST_START = 8'h04;
 
   localparam logic [31:0] END_OF_LIST = 32'hFFFF_FFFF;
 
@@ -495,6 +496,9 @@ module rewa_tb;
         u_tap.shift_dr(32, '0, value);
         u_tap.expect_idcode(value, "in the first access after trst_n");
       end
+      ACTION_BIST_START: begin
+        set_mbist_start(1'b1);
+      end
       default: begin
         fail($sformatf("unknown action %h", action));
       end
@@ -766,9 +770,10 @@ module rewa_tb;
     play("resets_core");
     run_script(3);
 
-    // TAP reset while BIST runs. The march takes about 2,600 core cycles from the start, so
-    // done would be set by the time MBIST_STATUS is read had the reset not aborted it.
-    set_mbist_start(1'b1);
+    // TAP reset while BIST runs, which starts with loads held. The march takes about 2,600 core
+    // cycles from the start, so done would be set by the time MBIST_STATUS is read had the reset
+    // not aborted it.
+    play("resets_bist");
     u_tap.idle(2);
     @(negedge core_clk);
     if (ch_ready !== 1'b0) begin

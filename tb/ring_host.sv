@@ -73,11 +73,25 @@ module ring_host (
     busy = 1'b0;
   endtask
 
-  // Returns at the start of the first ring cycle in which the ring accepts a beat.
+  // Returns at the start of the first ring cycle in which the ring accepts a beat. Counting the
+  // first edge that samples the reset high as edge 1, a read of ID is offered at edge 5. The ring
+  // must ignore it, so a ring that opens early returns a stray frame or garbles the next one.
+  localparam logic [15:0] EARLY_HEADER = {READ, 4'd0, 2'd0, 8'h00};
+  localparam int EARLY_EDGE = 5;
+
   task automatic release_reset(input int release_cycles);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    repeat (release_cycles) @(posedge ring_clk);
+    for (int edge_count = 1; edge_count <= release_cycles; edge_count++) begin
+      if (edge_count == EARLY_EDGE) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = EARLY_HEADER;
+      end
+      @(posedge ring_clk);
+      #1;
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+    end
     monitor_enable = 1'b1;
   endtask
 

@@ -33,7 +33,7 @@ WORKLOAD_SYMBOLS = 3
 
 # Stimulus record kinds and actions, as the bench decodes them
 TONE, LOAD, RESET, SYNC, ACTION, CHECK, END = 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0xFF
-RING_SCRIPT, RING_RESET, TAP_RESET = 0x01, 0x02, 0x03
+RING_SCRIPT, RING_RESET, TAP_RESET, BIST_START = 0x01, 0x02, 0x03, 0x04
 
 # Ring commands and statuses
 READ, WRITE, BROADCAST, RESERVED = 0, 1, 2, 3
@@ -54,6 +54,10 @@ HOLD_MARGIN = 250
 # A load counts as held or not only when it is this far from the pass-two read in the model's
 # schedule, because the RTL's task lengths differ from the model's estimates.
 READ_MARGIN = 400
+
+# The BIST start action and the cycles that the TAP and the start synchronizer take after it
+BIST_ACTION = 800
+BIST_DELAY = 1000
 
 # Outputs due this close after a core reset's pin edge may still leave, because the reset
 # takes the synchronizer and the wavefront to act. The model puts the reset at the window's end.
@@ -399,6 +403,15 @@ def workload(blocks, symbols):
             else:
                 stream.load(arrival - int(generator.integers(60, 600)), number, carrier.load_word(number, 0.002))
 
+    # In every partition, a held load for tone 2 of local block 0 and then a load for tone 2 of
+    # local block 1, which must not take the held one's place.
+    arrival = start + period
+    for partition in range(PARTITIONS):
+        number = TONES_PER_BLOCK * partition + 2
+        other = number + TONES_PER_BLOCK * PARTITIONS
+        stream.load(arrival + number * SPACING + 5, number, carrier.load_word(number, 0.002), "held")
+        stream.load(arrival + number * SPACING + 40, other, carrier.load_word(other, 0.002))
+
     between = run.close(stream)
     run.read_counters(1, between, ("ERASURES", "HELD_LOADS") + TOP_ERRORS)
     run.script.read(1, 0, TOP["STATUS"], 0)
@@ -453,8 +466,22 @@ def resets():
     run.script.write(3, 0, TOP["CARRIER_BLOCKS"], carrier.blocks)
     run.model.set_carrier_blocks(carrier.blocks, between)
 
+    # BIST started while seven loads wait in partition 7, whose block stays short of twelve tones
+    # so that the hold lasts. The start reaches the core about a thousand cycles after the
+    # action, well after the seventh load and before the first output is due.
+    stream = run.stream("resets_bist")
+    start = 64
+    stream.symbol(carrier, start, count=7 * TONES_PER_BLOCK + 8)
+    held = start + (7 * TONES_PER_BLOCK + 7) * SPACING + 1
+    for index in range(7):
+        number = 7 * TONES_PER_BLOCK + index
+        stream.load(held + 2 * index, number, carrier.load_word(number, 0.003), "any")
+    stream.action(BIST_ACTION, BIST_START, 6)
+    stream.check(BIST_ACTION + 1300, 6)
+    run.model.bist(stream.base + BIST_ACTION + BIST_DELAY, stream.base + BIST_ACTION + 3000, complete=False)
+    run.close(stream)
+
     # BIST aborted by the TAP reset, then tones dropped until tone_first
-    run.model.bist(between + 2000, between + 6000, complete=False)
     run.script.read(4, 0, TOP["STATUS"], STATUS_WAITING)
     stream = run.stream("resets_after_bist")
     stream.load_all(carrier, 0)
@@ -495,6 +522,13 @@ def loads():
     load(arrival(1, 2, 11) - 3, 2, 11)
     load(arrival(1, 7, 0) - 3, 7, 0)
     load(arrival(1, 7, 11) - 1, 7, 11, "held")
+
+    # A load behind a held one in the same partition, for a tone due before the hold ends, so
+    # it must pass the held load. Symbol 1 covers the partitions not used above, symbol 3 the rest.
+    for symbol, blocks in ((1, (1, 3, 4, 6)), (3, (0, 2, 5, 7))):
+        for block in blocks:
+            load(arrival(symbol, block, 1) + 2, block, 1, "held")
+            load(arrival(symbol, block, 1) + 40, block, 10)
 
     # Symbol 2: seven held loads on partition 3, then loads that must wait for its credits
     for index in range(7):
@@ -626,10 +660,13 @@ def errors():
         stream.tone(symbol_start + number * SPACING + 5, False, carrier.tone_word(number))
     stream.tone(symbol_start + 50 * SPACING + 15, False, carrier.tone_word(50))
 
-    # Misplaced tone_first at tone 40, which aborts block 3 and restarts the count
+    # Misplaced tone_first at tone 40, which aborts block 3 and restarts the count, then one at
+    # tone 5, inside block 0
     symbol_start += period
     stream.symbol(carrier, symbol_start, count=40)
     restart = symbol_start + 40 * SPACING
+    stream.symbol(carrier, restart, count=5)
+    restart += 5 * SPACING
     stream.symbol(carrier, restart)
 
     # Load beats with pairing and range errors once every earlier tone has left, then a symbol
