@@ -730,7 +730,7 @@ the order is free and what stays defined.
      - The frame is lost and does not leave. A write in it may or may not have taken effect, and the
        host repeats it. The ring side raises a new request only after it sees the acknowledge low.
    * - A ring write and a counter event on one register in the same core cycle
-     - The clear wins and the event is not counted.
+     - The counter is cleared and the event is counted, so it reads 1.
    * - A ring read and a counter event in the same core cycle
      - The read returns the value before the event.
    * - A settings write while blocks are in flight
