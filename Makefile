@@ -167,23 +167,31 @@ floorplan: $(BUILD)/eq_partition/floorplan.done
 place: $(foreach level,eq_partition rewa_eq, \
   $(BUILD)/$(level)/reports/place_timing.txt $(BUILD)/$(level)/reports/place_check.txt)
 
-# Partition views, each corner in a session of its own, from the placement
-$(BUILD)/eq_partition/views.done: $(BUILD)/eq_partition/placed.def scripts/write_views.tcl
+# Partition views, each corner in a session of its own, from the placement.
+# The abstract closes every occupied layer, so the pins' layer is opened
+# again over each pin for the top's router.
+$(BUILD)/eq_partition/views.done: $(BUILD)/eq_partition/placed.def scripts/write_views.tcl scripts/pin_windows.py
 	mkdir -p $(VIEWS)
-	for corner in slow typical fast; do \
+	for corner in slow fast typical; do \
 	  CORNER_NAME=$$corner STAGE=place ODB=$(call RESULTS,eq_partition)/3_place.odb VIEWS=$(VIEWS) \
-	    $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner; \
+	    $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner \
+	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'; \
 	done
+	$(PYTHON) scripts/pin_windows.py $(VIEWS)/eq_partition.lef
 	touch $@
 
-# Views of the routed partition replace those of its placement
-$(BUILD)/eq_partition/final_views.done: $(BUILD)/eq_partition/final.def scripts/write_views.tcl
+# Views of the routed partition replace those of its placement. The typical
+# corner's libraries are named in the flow's own variables, so they are
+# passed unexpanded.
+$(BUILD)/eq_partition/final_views.done: $(BUILD)/eq_partition/final.def scripts/write_views.tcl scripts/pin_windows.py
 	mkdir -p $(VIEWS)
-	for corner in slow typical fast; do \
+	for corner in slow fast typical; do \
 	  CORNER_NAME=$$corner STAGE=final ODB=$(BUILD)/eq_partition/final.odb \
 	    SPEF=$(BUILD)/eq_partition/final.spef VIEWS=$(VIEWS) \
-	    $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner; \
+	    $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner \
+	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'; \
 	done
+	$(PYTHON) scripts/pin_windows.py $(VIEWS)/eq_partition.lef
 	touch $@
 
 views: $(BUILD)/eq_partition/views.done

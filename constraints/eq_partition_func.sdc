@@ -13,4 +13,17 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/eq_partition_ports.sdc
 
+# Scan ports
+# The chains carry data only while scan_en is high. In this mode scan_in
+# feeds only the SI pins of the chains' first flops, which scan_en keeps
+# unselected, and the chain-end element passes a functional flop's state to
+# scan_out that nothing samples. Setup on these paths is not checked; hold
+# stays.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+set_false_path -setup -to [get_ports scan_out*]
+# A chain that starts in another domain still crosses from the core clock's
+# port budget, and a crossing keeps a bound. One shift period serves, since
+# the path carries no data here; it replaces the bound on functional words.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {ring_clk}] 10000
+
 source constraints/eq_partition_crossings.sdc

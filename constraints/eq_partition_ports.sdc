@@ -22,6 +22,9 @@ source /opt/signoff/sdc.tcl
 set outside 400
 
 # Core ports
+# Scan outputs take the core clock alone. Chains carry data only in shift,
+# where core_clk and ring_clk come from one tester edge, so this budget
+# serves a chain that ends in either domain.
 set core [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n tone_* ch_valid ch_half ch_block* ch_index* ch_data* bist_start scan_cg_force scan_in*}]
 set core_outputs [get_ports {ch_credit llr_* bist_done bist_fail* scan_out*}]
@@ -37,9 +40,3 @@ set_input_delay {*}$ring -max $outside $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max $outside [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
-
-# Scan outputs
-# A chain may end on a lockup latch of either domain, so the scan outputs,
-# timed against core_clk above, are timed against ring_clk as well.
-set_output_delay {*}$ring -max $outside -add_delay [get_ports scan_out*]
-set_output_delay {*}$ring -min 0 -add_delay [get_ports scan_out*]

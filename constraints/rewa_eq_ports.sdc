@@ -38,14 +38,13 @@ set_output_delay {*}$ring -max $ring_share [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Scan chains
-# A chain may end in either functional domain, so every scan output is timed
-# against both clocks.
+# Chains carry data only in shift, where core_clk and ring_clk come from one
+# tester edge, so the core clock's budget serves chains that end in either
+# domain.
 set_input_delay {*}$core -max $core_share [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $core_share [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set_output_delay {*}$ring -max $ring_share -add_delay [get_ports scan_out*]
-set_output_delay {*}$ring -min 0 -add_delay [get_ports scan_out*]
 
 # TAP
 set tap [at_mean_arrival tck]

@@ -18,6 +18,15 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 010-last-build,4a34b80,rewa_eq,synth,3,,,,,2021,13425
 010-last-build,4a34b80,rewa_eq,place,-3468.4,-292963.1,5.8,,,,21436
 010-last-build,4a34b80,rewa_eq,cts,-3474.5,-305580.3,14.9,,,,
+011-scan-port-constraints,8a24e40,eq_partition,place,12.5,0.0,2.1,,,,
+011-scan-port-constraints,8a24e40,eq_partition,final,-27.2,-1010.8,1.7,,0,,
+012-partition-pin-windows,8a24e40,rewa_eq,final,-75.9,-9695.6,0.8,4,0,,
+013-top-route,8a24e40,rewa_eq,grt,,,,28532,,,
+013-top-route,8a24e40,rewa_eq,grt,,,,4,,,
+014-second-build,8a24e40,eq_partition,place,16.0,0.0,2.1,,,35589,151022
+014-second-build,8a24e40,eq_partition,final,-28.9,-60.4,4.5,633,0,36577,160579
+014-second-build,8a24e40,rewa_eq,place,-73.3,-316.8,12.1,,,451343,23845
+014-second-build,8a24e40,rewa_eq,final,-48.4,-493.2,-19.6,1,0,452134,31753
 020-clean-build,dbfe821,eq_partition,synth,,,,,,,130460
 020-clean-build,dbfe821,eq_partition,place,-237.1,-49740.9,2.6,,,,
 020-clean-build,dbfe821,eq_partition,final,-247.2,-79277.3,2.9,463,0,,

@@ -27,11 +27,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/eq_partition_fas
 # Four columns of partitions with plain channels between them, and the spine
 # between the rows; DIE_AREA is worked out by floorplan_size.py from the
 # partition's LEF, for a 2:1 die.
-# The west and east margins are as wide as a plain channel: the tone,
-# channel and LLR pins need more of the edge than the spine's height, and
-# their wires come down to the spine there.
+# The west and east margins carry the tone, channel and LLR wires down to
+# the spine, since their pins need more of the edge than the spine's height.
+# They are wider than a plain channel because the die's height, and so the
+# spine's, follows from its width: at 10.8 um the 40 um spine had fewer
+# horizontal tracks than the 1,939 nets that cross it beside the ingress,
+# and at 30 um it still overflowed. At 40.8 um the spine is 70.7 um high.
 export COLUMN_CHANNEL = 10.8
-export DIE_EDGE_X = 10.8
+export DIE_EDGE_X = 40.824
 export DIE_EDGE_Y = 4.32
 -include $(BUILD_DIR)/rewa_eq/die.mk
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -44,6 +47,7 @@ export PDN_TCL = $(ROOT)/flow/rewa_eq/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(ROOT)/flow/rewa_eq/fastroute.tcl
 
 # Scan
 # The partitions' chains pass the top untouched; the top's own chains take
@@ -74,6 +78,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# The GDS merge takes the routed partition's own GDS
+export ADDITIONAL_GDS = $(BUILD_DIR)/eq_partition/final.gds
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(ROOT)/flow/rewa_eq/final_rc.tcl
