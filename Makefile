@@ -236,12 +236,13 @@ ci-function:
 	$(CHECK_XPROP)
 
 ci-flow:
-	$(MAKE) place checks $(BUILD)/eq_partition/reports/final_timing.txt
-	$(PYTHON) scripts/check_open_slack.py --level eq_partition \
-	  $(BUILD)/eq_partition/reports/place_timing.txt $(BUILD)/eq_partition/reports/final_timing.txt
-	$(PYTHON) scripts/check_open_slack.py --level rewa_eq $(BUILD)/rewa_eq/reports/place_timing.txt
-	$(PYTHON) scripts/check_route_drc.py --level eq_partition \
-	  $(BUILD)/flow/reports/asap7/eq_partition/base/5_route_drc.rpt
+	$(MAKE) place checks final $(foreach level,eq_partition rewa_eq,$(BUILD)/$(level)/reports/final_timing.txt)
+	for level in eq_partition rewa_eq; do \
+	  $(PYTHON) scripts/check_open_slack.py --level $$level \
+	    $(BUILD)/$$level/reports/place_timing.txt $(BUILD)/$$level/reports/final_timing.txt || exit 1; \
+	  $(PYTHON) scripts/check_route_drc.py --level $$level \
+	    $(BUILD)/flow/reports/asap7/$$level/base/5_route_drc.rpt || exit 1; \
+	done
 	$(MAKE) equiv
 
 ci-early: ci-flow
