@@ -649,9 +649,11 @@ The specification's rule is that no port accepts a transfer while the logic behi
        high as edge 1, ``ch_ready`` is high after edge 6 and the first transfer is taken at edge 7.
        The tone port waits for tone_first. Settings, counters and credits are at their reset values.
    * - ring
-     - Beats at ``ring_in`` are ignored and nothing leaves at ``ring_out``.
-     - The ring takes a frame whose header is at ``ring_in`` from the sixth ``ring_clk`` edge after
-       the first edge that samples ``ring_rst_n`` high.
+     - Beats at ``ring_in`` are ignored and nothing leaves at ``ring_out``. ``ring_out_data`` is 0
+       from a ring reset until the first beat leaves, and while ``ring_out_valid`` is low it keeps
+       the last beat.
+     - Counting the first ``ring_clk`` edge that samples ``ring_rst_n`` high as edge 1, the ring
+       takes a header at ``ring_in`` from edge 6 and ignores every earlier beat.
    * - TAP
      - The TAP is in Test-Logic-Reset, MBIST_CTRL and SCAN_SETUP are 0, and a running test is
        aborted.

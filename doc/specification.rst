@@ -669,7 +669,8 @@ row is placed R0 and the south row MX, so that every partition's signal pins fac
 the rows. Tone and channel pins are on the west edge, LLR pins on the east edge, and ring, TAP and
 scan pins on the north edge. ``core_clk`` enters at the middle of the north edge.
 
-The sizes below are planned figures. The measured outline replaces them at RTL freeze.
+The planned sizes below are followed by the measured ones of run 014 and run 020. The outline is
+frozen only at RTL freeze, which is not declared yet.
 
 Partition
 ---------
@@ -688,6 +689,12 @@ and release logic sit along the spine edge. The macro pins are on M4.
 A partition has 611 signal ports, all on its spine edge. At four M5 tracks (0.192 um) a pin they
 need 117 um of the 190 um edge.
 
+Measured, the partition synthesizes to about 130,000 cells with 26,000 flops, because each lane
+holds a whole tone's working set (see Rewa-EQ design review, weakness W5). Its cells and macros
+then need 35,600 um2 at placement, and the outline is 242.244 x 231.120 um (55,987 um2), which the
+flow sets from the placed area at 62% and which places at 63.1%. The abstract opens a window in
+its M5 obstruction over every signal pin, so that the top's router can reach the pins.
+
 Die
 ---
 
@@ -704,6 +711,19 @@ The 40 um give 833 tracks on M4 and 625 on M6, so the buses take 38% of the two 
 that we use for them. A path across 590 um takes 440 to 530 ps, more than the 400 ps that a
 partition port leaves outside, so a spine stage every 205 um keeps each segment near 200 um.
 
+Measured, the 40 um spine did not route. At the west end 1,939 nets cross a section of the spine
+(the port nets, about 780 outputs of the ingress registers and 800 nets of the dealing logic),
+against about 1,790 horizontal tracks, and global routing overflowed by 28,532 tracks (run 013).
+Because the die's height follows from its width, we made the spine taller by widening the west and
+east margins to 40.824 um, which the channel limit does not cover:
+
+.. code-block:: text
+
+   width   4 x 242.244 + 11.0 + 10.9 + 10.5 (channels) + 2 x 40.824   = 1,083.0 um
+   height  2 x 231.120 + 70.74 (spine) + 2 x 4.32 (edges)            = 541.6 um (2.000 to 1)
+
+With a layer adjustment of 0.10 on M2 to M7 the top then routes with no violation.
+
 The three vertical channels between columns are plain routing channels of 12 um. They carry the
 north pins down to the spine on M3, M5 and M7, which offer about 770 tracks in each channel for the
 roughly 210 north signals. Over the partitions the top routes only on M7.
@@ -719,8 +739,9 @@ Power
 =====
 
 Power bumps sit on a 50 um array over the whole die, VDD and VSS alternating, so each rail has one
-bump per 5,000 um2. The 820 x 410 um die holds 16 x 8 = 128 bumps, 64 per rail, and about six VDD
-bumps stand over each partition. Sign-off takes the bumps as the top's supply sources.
+bump per 5,000 um2. The planned 820 x 410 um die held 16 x 8 = 128 bumps, 64 per rail. The measured
+1,083.0 x 541.6 um die holds 21 x 10 = 210 bumps, 105 per rail, and about ten VDD bumps stand over
+each partition. Sign-off takes the bumps as the top's supply sources.
 
 The specification's limit is a static drop of 3% per rail at 1.25 times the workload's power. Static
 drop scales with current, so this is 3% / 1.25 = 2.4% at the workload's power. The drops of the two
