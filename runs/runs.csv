@@ -32,3 +32,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020-clean-build,dbfe821,eq_partition,final,-247.2,-79277.3,2.9,463,0,,
 020-clean-build,dbfe821,rewa_eq,synth,,,,,,,12882
 020-clean-build,dbfe821,rewa_eq,place,-3449.1,-689688.1,7.2,,,,
+021-routed-both-levels,d09854f,eq_partition,synth,,,,,,,130460
+021-routed-both-levels,d09854f,eq_partition,place,11.5,0.0,2.9,,,,147095
+021-routed-both-levels,d09854f,eq_partition,final,-2.7,-15.1,-1.5,28,0,,155087
+021-routed-both-levels,d09854f,rewa_eq,synth,,,,,,,12882
+021-routed-both-levels,d09854f,rewa_eq,place,-46.1,-48.2,9.8,,,,23094
+021-routed-both-levels,d09854f,rewa_eq,final,-104.0,-15215.3,2.1,26,0,,29814
