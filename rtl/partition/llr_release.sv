@@ -96,6 +96,21 @@ module llr_release #(
     head_take <= head.due - 12'(LEAD);
   end
 
+  // The head and its take time settle two cycles after a take or after a tone enters an empty
+  // queue. Until then head_take still holds an old entry's time, which could match by chance, so
+  // the compare waits for it to settle.
+  logic [1:0] head_age;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      head_age <= '0;
+    end else if (take || count == '0) begin
+      head_age <= '0;
+    end else if (head_age != 2'd3) begin
+      head_age <= head_age + 2'd1;
+    end
+  end
+
   // The take is registered from the compare of the cycle before. The head and its take time
   // stay unchanged for a cycle around every take, so the registered take fires in the same cycle
   // as the direct compare would.
@@ -103,7 +118,7 @@ module llr_release #(
     if (!reset_n) begin
       take <= 1'b0;
     end else begin
-      take <= count != '0 && now + 12'd1 == head_take;
+      take <= count != '0 && head_age >= 2'd2 && now + 12'd1 == head_take;
     end
   end
 
