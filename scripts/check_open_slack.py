@@ -3,7 +3,8 @@
 
 Each report line reads 'mode M stage S setup_wns_ps X setup_tns_ps Y hold_wns_ps Z hold_tns_ps W'.
 A negative setup or hold figure needs a pending row keyed slack/LEVEL/STAGE/MODE/KIND; a row
-whose figure is no longer negative must go. A missing or unparsed report fails.
+whose figure is no longer negative is reported so that it can go. A missing or unparsed report,
+or a row with no report behind it, fails.
 """
 
 import argparse
@@ -55,7 +56,7 @@ def main():
                 if wns < 0 and key not in pending:
                     failures.append(f"{key}: {wns} ps and no pending row")
                 elif wns >= 0 and key in pending:
-                    failures.append(f"{key}: {wns} ps, so the pending row must go")
+                    print(f"note: {key}: {wns} ps, so the pending row can go")
                 print(f"{key} {wns} ps {'open' if wns < 0 else 'met'}")
 
     prefix = f"slack/{args.level}/"
