@@ -181,3 +181,10 @@ against the plan. None is fixed yet, and each stands as an open item.
      - Not fixed. MAC_COLUMNS = 2 gives about 90,000 cells but 2,346 cycles a block, which cannot
        carry the 100 MHz carrier. The measured figure stands as the corrected planned size.
      - cell counts in the run table
+   * - W6
+     - For two cycles after a take or after a tone entered an empty release queue, the registered
+       take compared the time with the old head entry's take time, which could match by chance
+       and release a tone early. The four-state reset check showed it as an unknown queue count.
+     - moderate
+     - Fixed: the take waits until the head and its take time have settled.
+     - four-state reset simulation (run 022)

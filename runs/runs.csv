@@ -38,3 +38,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 021-routed-both-levels,d09854f,rewa_eq,synth,,,,,,,12882
 021-routed-both-levels,d09854f,rewa_eq,place,-46.1,-48.2,9.8,,,,23094
 021-routed-both-levels,d09854f,rewa_eq,final,-104.0,-15215.3,2.1,26,0,,29814
+022-release-fix-build,80661a5,eq_partition,synth,,,,,,,130594
+022-release-fix-build,80661a5,eq_partition,place,21.8,0.0,1.1,,,,
+022-release-fix-build,80661a5,eq_partition,final,-7.0,-70.4,-2.6,3292,0,,155342
+022-release-fix-build,80661a5,rewa_eq,synth,,,,,,,12882
+022-release-fix-build,80661a5,rewa_eq,place,32.3,0.0,11.7,,,,
+022-release-fix-build,80661a5,rewa_eq,final,-97.9,-17109.0,10.9,110,0,,30382
