@@ -39,4 +39,4 @@ The setup misses are unchanged in kind. At the partition the worst endpoints are
 ports behind the chain-end lockup latches, which func mode times although they carry no data
 there, then the lane product stage, the sequencer decode and refinement. At the top almost every
 miss is a scan path timed in func mode; the functional misses are in the channel dealer. Neither
-level meets the milestone's -34 ps.
+level meets the placed bound of -34 ps (5% of the period).

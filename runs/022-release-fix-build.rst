@@ -28,7 +28,7 @@ global route overflow               3,292 tracks        110 tracks
 router DRC markers                  0                   0
 ==================================  ==================  ==================
 
-Both levels now meet the milestone's placed bound of -34 ps in func and bist. Between runs 021
+Both levels now meet the placed bound of -34 ps (5% of the period) in func and bist. Between runs 021
 and 022 the partition's placed slack moved from +11.5 to +21.8 ps and the top's from -46.1 to
 +32.3 ps with only the release change and the thread count (6 to 8 before, 10 now), so we read
 differences of this size as noise of the placer, and CI pins ten threads. After routing the top
