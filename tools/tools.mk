@@ -22,3 +22,5 @@ SIM_VERSION_CMD := $(SIM_EXE) --version
 EQUIV_EXE := eqcheck
 EQUIV_VERSION_CMD := $(EQUIV_EXE) --version
 CHECK_XPROP := tools/check_xprop.sh
+CHECK_SCAN_SHIFT := tools/check_scan_shift.sh
+CHECK_MBIST_GATE := tools/check_mbist_gate.sh
