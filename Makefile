@@ -15,7 +15,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAMP := python3 scripts/content_stamp.py
 PYTHON := python3
 
-.PHONY: all synth floorplan place views cts route final checks images clean FORCE
+.PHONY: all synth floorplan place views cts route eco final checks images clean FORCE
 all: place
 
 # Libraries of the slow corner, every threshold; macros apart
@@ -125,9 +125,22 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/cts.sha
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done
 	rm -f $(call RESULTS,$(1))/[5-6]_*
 	$(call ORFS,$(1)) do-route
+	cp $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route_routed.odb
 	touch $$@
 
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.done
+# Timing ECO on the routed database, which replaces the route stage's result
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/cts.sha FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/cts.sha scripts/eco_timing.tcl
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sha
+	mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	rm -f $(call RESULTS,$(1))/6_*
+	ECO_IN=$(call RESULTS,$(1))/5_route_routed.odb ECO_OUT=$(call RESULTS,$(1))/5_route.odb \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/eco_timing.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
+	grep '^eco ' $(BUILD)/$(1)/logs/eco.log > $(BUILD)/$(1)/reports/eco.txt
+	touch $$@
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/eco.done
 	rm -f $(call RESULTS,$(1))/6_*
 	$(call ORFS,$(1)) do-finish do-gds
 	cp $(call RESULTS,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
@@ -144,6 +157,14 @@ $(BUILD)/$(1)/reports/final_timing.txt: $(BUILD)/$(1)/final.def $(TIMING)
 	done
 	grep -h '^mode ' $$(@D)/final_func.txt $$(@D)/final_bist.txt $$(@D)/final_shift.txt > $$@
 
+# Insertion delay and skew of the routed tree, and the port registers
+# against the mean arrival
+$(BUILD)/$(1)/reports/final_clock.txt: $(BUILD)/$(1)/final.def scripts/clock_report.tcl
+	mkdir -p $$(@D)
+	LEVEL=$(1) ODB=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef OUT=$$@.part \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+	mv $$@.part $$@
+
 $(BUILD)/$(1)/reports/place_check.txt: $(BUILD)/$(1)/placed.def scripts/check_layout.py
 	mkdir -p $$(@D)
 	$(PYTHON) scripts/check_layout.py --level $(1) --def $(BUILD)/$(1)/placed.def \
@@ -153,7 +174,8 @@ endef
 
 $(eval $(call layout,eq_partition,))
 $(eval $(call layout,rewa_eq,$(BUILD)/eq_partition/$(TOP_VIEWS).done $(BUILD)/rewa_eq/die.mk, \
-  $(VIEWS)/eq_partition.lef $(VIEWS)/eq_partition_slow.lib $(VIEWS)/eq_partition_fast.lib))
+  $(VIEWS)/eq_partition.lef $(VIEWS)/eq_partition_slow.lib $(VIEWS)/eq_partition_fast.lib \
+  $(BUILD)/eq_partition/chain_map.json))
 
 # Top die from the partition's outline
 $(BUILD)/rewa_eq/die.mk: $(BUILD)/eq_partition/$(TOP_VIEWS).done scripts/floorplan_size.py flow/rewa_eq/config.mk
@@ -197,7 +219,15 @@ $(BUILD)/eq_partition/final_views.done: $(BUILD)/eq_partition/final.def scripts/
 views: $(BUILD)/eq_partition/views.done
 cts: $(BUILD)/eq_partition/cts.done $(BUILD)/rewa_eq/cts.done
 route: $(BUILD)/eq_partition/route.done $(BUILD)/rewa_eq/route.done
+eco: $(BUILD)/eq_partition/eco.done $(BUILD)/rewa_eq/eco.done
 final: $(BUILD)/eq_partition/final.def $(BUILD)/rewa_eq/final.def
+
+# Scan shift through every chain and memory BIST through the TAP, both on
+# the routed netlist of the whole design
+.PHONY: gate-checks
+gate-checks: final
+	$(CHECK_SCAN_SHIFT)
+	$(CHECK_MBIST_GATE)
 
 checks: $(BUILD)/eq_partition/reports/place_check.txt $(BUILD)/rewa_eq/reports/place_check.txt
 	for level in eq_partition rewa_eq; do \
@@ -236,14 +266,15 @@ ci-function:
 	$(CHECK_XPROP)
 
 ci-flow:
-	$(MAKE) place checks final $(foreach level,eq_partition rewa_eq,$(BUILD)/$(level)/reports/final_timing.txt)
+	$(MAKE) place checks final $(foreach level,eq_partition rewa_eq,$(BUILD)/$(level)/reports/final_timing.txt \
+	  $(BUILD)/$(level)/reports/final_clock.txt)
 	for level in eq_partition rewa_eq; do \
 	  $(PYTHON) scripts/check_open_slack.py --level $$level \
 	    $(BUILD)/$$level/reports/place_timing.txt $(BUILD)/$$level/reports/final_timing.txt || exit 1; \
 	  $(PYTHON) scripts/check_route_drc.py --level $$level \
 	    $(BUILD)/flow/reports/asap7/$$level/base/5_route_drc.rpt || exit 1; \
 	done
-	$(MAKE) equiv
+	$(MAKE) gate-checks equiv
 
 ci-early: ci-flow
 	for level in eq_partition rewa_eq; do \

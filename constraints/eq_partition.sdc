@@ -9,25 +9,22 @@ set_clock_uncertainty -hold 8 [all_clocks]
 source constraints/eq_partition_ports.sdc
 
 # Mode pins
-# scan_en and test_mode stay free and are timed as core inputs, so that the
-# layout repairs hold on the shift paths as well as on the functional ones.
+# scan_en and test_mode are constant in every mode that sign-off times, and
+# each mode's constraints set them by case analysis. The layout leaves them
+# free, so that the paths through the scan muxes are repaired for hold as
+# well, and times nothing from them. The timing views keep their arcs, since
+# the top times the pins in each of its modes.
 set_input_delay {*}$core -max $outside [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+if {![info exists view_arcs]} {
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # Scan ports
-# The mode pins are static in functional operation and scan data moves only
-# at the 10 ns shift clock, so these paths get 14 core cycles (9.5 ns) for
-# setup and keep their hold check at the launch edge. Placement repair then
-# leaves the scan enable pins to the shift mode's budget.
-set scan_ports [get_ports {scan_en test_mode scan_in*}]
-set_multicycle_path -setup 14 -from $scan_ports
-set_multicycle_path -hold 13 -from $scan_ports
-set_multicycle_path -setup 14 -to [get_ports scan_out*]
-set_multicycle_path -hold 13 -to [get_ports scan_out*]
-# One chain starts in the ring domain, where the bound on functional
-# core-to-ring words would take precedence over the multicycle. That path
-# carries data only in shift, so it is bounded by one shift period instead.
-set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk] 10000
+# Scan data moves only at the 10 ns shift clock, so each scan port path gets
+# the shift mode's 6 ns inside the pins and keeps its ordinary hold check.
+set_max_delay 6000 -from [get_ports scan_in*]
+set_max_delay 6000 -to [get_ports scan_out*]
 
 # Crossings, with hold kept between ring_clk and core_clk for the shift mode
 set keep_ring_hold 1

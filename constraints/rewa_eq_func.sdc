@@ -26,6 +26,9 @@ source constraints/rewa_eq_ports.sdc
 # stays.
 set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
 set_false_path -setup -to [get_ports scan_out*]
+# A partition's chain ends on a functional flop whose state runs on to the
+# lockup latch at the top's scan_out pin, which only shift samples.
+set_false_path -setup -through [get_pins {u_partition_*/scan_out[*]}]
 # A chain that starts in another domain still crosses from the core clock's
 # port budget, and a crossing keeps a bound. One shift period serves, since
 # the path carries no data here; it replaces the bound on functional words.

@@ -158,10 +158,10 @@ total power of the workload run is recorded with the sign-off results.
 Test access
 ===========
 
-Scan has 196 chains (``SCAN_CHAINS``), 24 in each partition and four at the top, shifted at
+Scan has 204 chains (``SCAN_CHAINS``), 25 in each partition and four at the top, shifted at
 100 MHz with ``scan_en`` and ``test_mode`` high. No chain may hold more than 1,200 flops and every
 chain must be within 5% of the longest. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, with
-chains 0 to 191 in partition k div 24 and chains 192 to 195 at the top.
+chains 0 to 199 in partition k div 25 and chains 200 to 203 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +169,15 @@ chains 0 to 191 in partition k div 24 and chains 192 to 195 at the top.
    * - Chains
      - Where
      - Flops per chain
-   * - 0 to 191
-     - 24 per partition
+   * - 0 to 199
+     - 25 per partition, each leaving through a lockup latch at the top
      - given in the chain map
-   * - 192 to 195
+   * - 200 to 203
      - top
      - given in the chain map
 
-The chain map also lists the flops left off the chains (the reset synchronizers and the TAP) with the
-reason. The SDFHx1 flops have only a QN output, so a chain inverts where it holds an odd number of
+The chain map also lists the flops left off the chains (the reset synchronizers and every register
+clocked by ``tck``) with the reason. The SDFHx1 flops have only a QN output, so a chain inverts where it holds an odd number of
 them.
 
 Memory BIST runs through the TAP on all 72 macros at once. The tester loads MBIST_CTRL with 0 and

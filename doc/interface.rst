@@ -171,13 +171,13 @@ Top ports
      - both high in shift, both low otherwise
    * - ``scan_in``
      - in
-     - 196
+     - 204
      - shift
      - north
      - one bit per chain (``SCAN_CHAINS``)
    * - ``scan_out``
      - out
-     - 196
+     - 204
      - shift
      - north
      - one bit per chain. Tied low in the RTL and driven after stitching
@@ -500,10 +500,12 @@ Scan ports
 ==========
 
 In shift mode ``scan_en`` and ``test_mode`` are high, ``core_clk`` and ``ring_clk`` carry the
-tester's 100 MHz shift clock, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 24p
-to 24p+23 are the 24 chains of partition p, and chains 192 to 195 are the top's. The chain map gives
-each chain's length and its flops in order. The outputs invert with respect to the inputs where a
-chain holds an odd number of inverting flops, which the chain map states.
+tester's 100 MHz shift clock, ``tck`` is held low and the three resets are held high. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``. Chains 25p to 25p+24 are the 25 chains of partition p, and
+chains 200 to 203 are the top's. The chain map gives each chain's length, clock domains, lockup
+latches and first and last flops. A bit leaves ``scan_out[k]`` after as many shift edges as the
+chain has flops, inverted where that number is odd, because every scan flop passes its inverted
+state on and the lockup latches do not invert.
 
 Partition ports
 ===============
@@ -621,7 +623,7 @@ straight from a flop. There is no combinational path through a partition.
      - as the top ports
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10
+     - 25
      - ``PART_SCAN_CHAINS`` chains, ``scan_out`` tied low in the RTL
 
 The partition sees tones and load beats in the order the top took them. It holds at most

@@ -306,6 +306,8 @@ def trace_chains(check, chain_map, components, pins, nets):
             if inst == "PIN":
                 port_net[pin.replace("\\", "")] = net
 
+    off_chain = {o["name"].replace("\\", "") for o in chain_map["off_chain"]}
+
     def reach(net, target):
         elements = []
         found_port = False
@@ -321,6 +323,10 @@ def trace_chains(check, chain_map, components, pins, nets):
                     found_port = found_port or pin.replace("\\", "") == target
                     continue
                 master = components[inst][0]
+                if pin == "SI" and inst.replace("\\", "") in off_chain:
+                    # An off-chain flop's SI is tied to its own D, which can
+                    # be a chain's net
+                    continue
                 if pin == "SI" or (pin == "D" and master.startswith("DLL")):
                     elements.append(inst)
                 elif pin == "A" and master.startswith(("BUF", "INV", "HB", "CKINV", "CKBUF")) and inst in outputs:
@@ -349,8 +355,26 @@ def trace_chains(check, chain_map, components, pins, nets):
         if not ended or length != chain["length"]:
             broken.append(f"chain {chain['index']} traced {length} flops"
                           f"{'' if ended else ' and no port'}, map says {chain['length']}")
+    # A block's chain runs from its scan_out pin through one lockup latch to
+    # the top's port
+    pin_net = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            pin_net[(inst.replace("\\", ""), pin.replace("\\", ""))] = net
+    exits = chain_map.get("block_chains", [])
+    for item in exits:
+        net = pin_net.get((item["instance"], f"scan_out[{item['chain']}]"))
+        elements, _ = reach(net, item["scan_out"]) if net else ([], False)
+        latch = elements[0] if len(elements) == 1 else None
+        if latch is None or latch.replace("\\", "") != item["lockup_latch"]:
+            broken.append(f"{item['instance']} chain {item['chain']} reaches {elements[:2]}, not its latch")
+            continue
+        elements, found_port = reach(outputs.get(latch), item["scan_out"])
+        if elements or not found_port:
+            broken.append(f"{item['instance']} chain {item['chain']} latch does not reach {item['scan_out']} alone")
     check.result("chain connections", not broken,
-                 f"{len(chain_map['chains'])} chains traced in the DEF" + (f"; {broken[0]}" if broken else ""))
+                 f"{len(chain_map['chains'])} chains and {len(exits)} block exits traced in the DEF"
+                 + (f"; {broken[0]}" if broken else ""))
 
 
 def check_chains(check, chain_maps, level):
@@ -369,11 +393,16 @@ def check_chains(check, chain_maps, level):
         inner = [l for l in chain["lockup_latches"] if l["to"] != "port"]
         if len(inner) < changes:
             missing.append(f"chain {chain['index']}")
-        if level == "eq_partition" and not any(l["to"] == "port" for l in chain["lockup_latches"]):
-            missing.append(f"chain {chain['index']} end")
+    # A block's chain leaves it through a latch at the top
+    for item in chain_map.get("block_chains", []):
+        if not item.get("lockup_latch"):
+            missing.append(f"{item['instance']} chain {item['chain']} exit")
     check.result("lockup latches", not missing,
-                 f"{len(missing)} domain changes or chain ends without a latch"
+                 f"{len(missing)} domain changes or block exits without a latch"
                  + (f", such as {missing[0]}" if missing else ""))
+    tap_domain = [c["index"] for c in chain_map["chains"] if any(d.startswith("tck/") for d in c["domains"])]
+    check.result("TAP off the chains", not tap_domain,
+                 f"{len(tap_domain)} chains hold tck-domain flops")
     synchronizers = set(chain_map["synchronizers"])
     last_sync = [c["index"] for c in chain_map["chains"]
                  if re.sub(r"\\", "", c["last"]).split(".stage[")[0] in synchronizers]

@@ -48,7 +48,12 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each scan chain ends on a lockup latch inside the partition, and one sits wherever a chain changes clock domain"
+reason = "a lockup latch sits wherever a chain changes clock domain"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the scan interface of both levels, but the partition needs no test logic of its own: its registers reset synchronously and its clock gates take scan_en and scan_cg_force"
 
 # Crossings
 [[crossing]]

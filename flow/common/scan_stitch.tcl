@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set end_latch [expr {[info exists ::env(SCAN_END_LATCH)] && $::env(SCAN_END_LATCH)}]
 set off_chain_pattern [expr {[info exists ::env(SCAN_OFF_CHAIN)] ? $::env(SCAN_OFF_CHAIN) : ""}]
+set off_domain_pattern [expr {[info exists ::env(SCAN_OFF_DOMAIN)] ? $::env(SCAN_OFF_DOMAIN) : ""}]
 
 # Chains follow the RTL's scan ports. At the top the hardened blocks' chains
 # take the first ports, in instance order, and the top's own the rest.
@@ -120,6 +121,14 @@ foreach inst [$block getInsts] {
       continue
     }
     set domain [clock_domain [$inst findITerm CLK]]
+    if {$off_domain_pattern ne "" && [regexp $off_domain_pattern $domain]} {
+      # The TAP's own domain runs from tck, which stays asynchronous to the
+      # shift clock, so its registers keep their state through a shift.
+      [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+      lappend off_chain [dict create name $name cell $master_name \
+        reason "test access port data register, clocked by tck, which is asynchronous to the shift clock"]
+      continue
+    }
     if {[regexp {^(.+)\.stage\[([0-9]+)\]} $name -> owner stage]} {
       dict lappend synchronizers $owner [list $stage $inst]
       dict set synchronizer_domain $owner $domain
@@ -343,9 +352,24 @@ for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
     last [$previous_flop getName]]
 }
 
-# Chains of hardened blocks pass through to the top's ports
+# Chains of hardened blocks end on a flop inside the block. Each passes a
+# lockup latch at the top next to its scan_out pin, clocked like the chain's
+# last flop, so the pin changes on the falling edge and the long way out of
+# the block has half a shift period.
 set block_chains {}
 if {[info exists ::env(SCAN_BLOCK)]} {
+  # The block's chain map has one chain a line, as written below
+  set last_domain {}
+  set channel [open $::env(SCAN_BLOCK_MAP)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {"index": ([0-9]+),.*"domains": \[([^]]*)\]} $line -> chain_index domains]} {
+      if {[string match {*"to": "port"*} $line]} {
+        error "block chain $chain_index already ends on a latch"
+      }
+      dict set last_domain $chain_index [string trim [lindex [split $domains ","] end] " \""]
+    }
+  }
+  close $channel
   set per_block [scan_bits scan_out [[[ord::get_db] findMaster $::env(SCAN_BLOCK)] getMTerms]]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SCAN_BLOCK)} {
@@ -362,10 +386,21 @@ if {[info exists ::env(SCAN_BLOCK)]} {
         set net [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
         $iterm connect $net
       }
+      set domain [dict get $last_domain $chain]
+      if {![regexp {^([^/]+)/rise$} $domain -> clock_pin]} {
+        error "block chain $chain ends in domain $domain"
+      }
+      set clock_net [[$inst findITerm $clock_pin] getNet]
       set port "scan_out\[[expr {$index * $per_block + $chain}]\]"
-      take_port $port $net
-      lappend block_chains [dict create instance [string map {\\ ""} [$inst getName]] \
-        chain $chain scan_out $port]
+      set latch_name "scan_lockup_block_${index}_$chain"
+      set pin [pin_location $port]
+      set core [$block getCoreArea]
+      set x [expr {min(max([lindex $pin 0], [ord::dbu_to_microns [$core xMin]] + 2.0), [ord::dbu_to_microns [$core xMax]] - 2.0)}]
+      set y [expr {min(max([lindex $pin 1], [ord::dbu_to_microns [$core yMin]] + 2.0), [ord::dbu_to_microns [$core yMax]] - 2.0)}]
+      lassign [add_latch $latch_name $net $clock_net [list $x $y]] latch latch_net
+      take_port $port $latch_net
+      lappend block_chains [dict create instance $name chain $chain scan_out $port \
+        lockup_latch $latch_name domain $domain]
     }
   }
 }
@@ -473,7 +508,9 @@ puts $out "  \"synchronizers\": [json_list [dict keys $synchronizers]],"
 set rows {}
 foreach item $block_chains {
   lappend rows "\{\"instance\": [json_string [dict get $item instance]],\
-    \"chain\": [dict get $item chain], \"scan_out\": [json_string [dict get $item scan_out]]\}"
+    \"chain\": [dict get $item chain], \"scan_out\": [json_string [dict get $item scan_out]],\
+    \"lockup_latch\": [json_string [dict get $item lockup_latch]],\
+    \"domain\": [json_string [dict get $item domain]]\}"
 }
 puts $out "  \"block_chains\": \[[join $rows {, }]\],"
 puts $out "  \"off_chain\": \["

@@ -45,7 +45,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/common/scan_stitch.tcl
 export SCAN_MAP = $(BUILD_DIR)/eq_partition/chain_map.json
-export SCAN_END_LATCH = 1
+export SCAN_END_LATCH = 0
 
 # Placement
 # The floorplan's and the placement's last repairs set no barred cells of
@@ -63,7 +63,19 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_CTS_TCL = $(ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(ROOT)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of the strongest SLVT buffers. The top's port budgets
+# count from the mean arrival without any credit for the shared part of the
+# tree, so the 5% derates act on the whole insertion delay, and a faster
+# tree leaves the port registers a window for both setup and hold.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
+# Timing ECO after routing
+# The routed repair aims 10 ps past the setup bound, and pads hold only
+# where it misses by 3 ps, because hold padding at the port registers takes
+# from a setup window that the derates on the whole tree leave narrow.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 3
+
 export SKIP_REPORT_METRICS = 0

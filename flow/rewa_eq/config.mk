@@ -56,6 +56,8 @@ export POST_FLOORPLAN_TCL = $(ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/common/scan_stitch.tcl
 export SCAN_BLOCK = eq_partition
 export SCAN_OFF_CHAIN = ^u_tap_controller\.
+export SCAN_OFF_DOMAIN = ^tck/
+export SCAN_BLOCK_MAP = $(BUILD_DIR)/eq_partition/chain_map.json
 export SCAN_MAP = $(BUILD_DIR)/rewa_eq/chain_map.json
 export SCAN_END_LATCH = 0
 
@@ -75,12 +77,24 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_CTS_TCL = $(ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(ROOT)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of the strongest SLVT buffers. The top's port budgets
+# count from the mean arrival without any credit for the shared part of the
+# tree, so the 5% derates act on the whole insertion delay, and a faster
+# tree leaves the port registers a window for both setup and hold.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 
 # The GDS merge takes the routed partition's own GDS
 export ADDITIONAL_GDS = $(BUILD_DIR)/eq_partition/final.gds
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(ROOT)/flow/rewa_eq/final_rc.tcl
+
+# Timing ECO after routing
+# The routed repair aims 10 ps past the setup bound, and pads hold only
+# where it misses by 3 ps, because hold padding at the port registers takes
+# from a setup window that the derates on the whole tree leave narrow.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 3
