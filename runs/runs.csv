@@ -44,3 +44,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 022-release-fix-build,80661a5,rewa_eq,synth,,,,,,,12882
 022-release-fix-build,80661a5,rewa_eq,place,32.3,0.0,11.7,,,,
 022-release-fix-build,80661a5,rewa_eq,final,-97.9,-17109.0,10.9,110,0,,30382
+026-scan-clock-eco-build,0d1802e,eq_partition,synth,,,,,,,132142
+026-scan-clock-eco-build,0d1802e,eq_partition,place,18.7,0.0,1.1,,,,146107
+026-scan-clock-eco-build,0d1802e,eq_partition,final,8.5,0.0,10.8,1357,0,,153949
+026-scan-clock-eco-build,0d1802e,rewa_eq,synth,,,,,,,12981
+026-scan-clock-eco-build,0d1802e,rewa_eq,place,31.9,0.0,11.3,,,,24246
+026-scan-clock-eco-build,0d1802e,rewa_eq,final,21.6,0.0,6.5,9,0,,27737
