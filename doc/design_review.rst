@@ -72,7 +72,8 @@ that is not written or not yet run says so in its row.
      - moderate
      - The stitcher keeps each synchronizer's stages consecutive and never last in a chain. The
        chain map lists them.
-     - floorplan and scan check, shift simulation (not written yet), sign-off crossing check
+     - floorplan and scan check, scan shift simulation on the routed netlists (run 026), sign-off
+       crossing check (partition, run 026)
    * - D9
      - At the symbol boundary a later block's pass one pre-empted an earlier block's pass two, and
        the last tone of that block finished at 2,850 cycles.
@@ -131,8 +132,8 @@ that is not written or not yet run says so in its row.
 Weaknesses found during implementation
 ======================================
 
-These came out of the reference model's range study, the first syntheses and reading the RTL
-against the plan. None is fixed yet, and each stands as an open item.
+These came out of the reference model's range study, the syntheses, the layout runs and reading
+the RTL against the plan. Those marked fixed are closed, and the rest stand as open items.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +174,8 @@ against the plan. None is fixed yet, and each stands as an open item.
      - moderate
      - Not fixed. Equalization can read W16 back into the lanes one word a cycle, as the plan's
        operand registers intend, once the lane's timing has room.
-     - none yet
+     - the macros are tested by memory BIST through the TAP on the routed netlists (run 026);
+       nothing tests a read of W16, since none exists
    * - W5
      - Each lane holds a whole tone's working set (about 3,200 flops), so the partition
        synthesizes to about 132,000 cells against the planned 41,000 and the limit file's 82,000.
@@ -188,3 +190,25 @@ against the plan. None is fixed yet, and each stands as an open item.
      - moderate
      - Fixed: the take waits until the head and its take time have settled.
      - four-state reset simulation (run 022)
+   * - W7
+     - The flow constraints held the scan paths as multicycles inside one clock, which moved the
+       shift mode's hold check by a whole period and hid hold misses on the chains.
+     - moderate
+     - Fixed in run 023: false paths from ``scan_en`` and ``test_mode`` and a ``set_max_delay`` on
+       the scan ports and through each partition's ``scan_out``.
+     - flow timing in shift mode (run 026), scan shift simulation on the routed netlists
+   * - W8
+     - With 5% derates on a 736 ps tree and no common-path credit for input delays taken against
+       a reference pin, the top's port registers lost about 100 ps of their port budget.
+     - moderate
+     - Fixed in run 024: an SLVT tree of about 470 ps, and the clock report bounds every port
+       register to 33.9 ps of the mean.
+     - clock tree report and flow timing (run 026)
+   * - W9
+     - The C++ simulator mis-simulates the kit's flop primitives behind deep clock branches, so a
+       gate-level run in it can fail where the netlist is correct.
+     - minor
+     - The project's gate-level scan and BIST checks run in the four-state simulator only. The
+       sign-off gate simulation runs in the C++ simulator, and a failure there is first checked
+       against this.
+     - scan shift and memory BIST simulations (run 026)
