@@ -260,7 +260,7 @@ ci: ci-function ci-flow ci-early
 ci-function:
 	signoff lock
 	for level in rewa_eq eq_partition; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/$$level-function || exit 1; \
 	done
 	$(CHECK_XPROP)
