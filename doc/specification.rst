@@ -675,8 +675,9 @@ row is placed R0 and the south row MX, so that every partition's signal pins fac
 the rows. Tone and channel pins are on the west edge, LLR pins on the east edge, and ring, TAP and
 scan pins on the north edge. ``core_clk`` enters at the middle of the north edge.
 
-The planned sizes below are followed by the measured ones of run 014 and run 020. The outline is
-frozen only at RTL freeze, which is not declared yet.
+The planned sizes below are followed by the measured ones of run 014 and run 020. The outline was
+frozen at RTL freeze (commit ``0d1802e``) as the partition of 242.244 x 231.120 um and the die of
+1,083.0 x 541.6 um that the arithmetic below derives, with the partition at 62% utilization.
 
 Partition
 ---------
