@@ -49,7 +49,11 @@ Excerpts from the logs::
 The top is timed by the partition's Liberty views, not flat. Flat timing across the hierarchy
 has not been run on these layouts.
 
-Not run or not finished: the partition's DRC, gate-level simulation, clocks, constraint checks,
+The partition's gate-level simulation failed every run on the synthesized netlist at the spine
+assertion of column 3 ("two LLR words met"), from every start. It is not analyzed yet and stands
+in signoff/pending.
+
+Not run or not finished: the partition's DRC, clocks, constraint checks,
 mutants and the record step had not reported when these figures were taken, so the run gave no
 final verdict and wrote no row to a sign-off record. At the top, the whole run (DRC on the merged
 GDS, LVS, IR drop, gate-level simulation, goals and the rest) has not been made. Both stay in
