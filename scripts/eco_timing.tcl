@@ -36,9 +36,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair with the flow's margins, hold last so that no new hold miss stays
+# Repair with the flow's margins, hold last so that no new hold miss stays.
+# Where the level sets a slew margin, long routed nets are buffered first,
+# since timing repair alone leaves their transition over the library limit.
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -skip_cell_moves
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)

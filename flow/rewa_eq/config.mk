@@ -98,3 +98,7 @@ export PRE_FINAL_REPORT_TCL = $(ROOT)/flow/rewa_eq/final_rc.tcl
 # from a setup window that the derates on the whole tree leave narrow.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
+# The long channel nets between partitions leave the routed top over the
+# library's 320 ps transition limit at the slow corner; the ECO buffers them
+# to 15% inside it first.
+export ECO_SLEW_MARGIN = 15
