@@ -609,11 +609,19 @@ module rewa_tb;
     return name;
   endfunction
 
+  // The design's own assertions are judged only once the power-on reset has acted. A netlist
+  // run starts from any state, so before that its reset registers may read released while the
+  // registers they guard still hold random values.
+  initial begin
+    $assertoff;
+  end
+
   // Resets
   task automatic power_on();
     core_rst_n = 1'b0;
     output_check = 1'b0;
     #(RESET_HOLD_CYCLES * ring_period_ns);
+    $asserton;
 
     // Judged only after the reset has acted, because netlists start from any state.
     @(negedge core_clk);
