@@ -229,6 +229,20 @@ gate-checks: final
 	$(CHECK_SCAN_SHIFT)
 	$(CHECK_MBIST_GATE)
 
+# The clock report seen to fail: the partition's routed layout with the
+# register behind ch_credit clocked through eight added buffers must fail it
+CLOCK_FAULT := $(BUILD)/eq_partition/clock_fault
+.PHONY: clock-report-fault
+clock-report-fault: $(BUILD)/eq_partition/final.def
+	LEVEL=eq_partition ODB=$(BUILD)/eq_partition/final.odb FAULT_PORT=ch_credit FAULT_BUFFERS=8 \
+	  FAULT_ODB=$(CLOCK_FAULT).odb $(call ORFS,eq_partition) run \
+	  RUN_SCRIPT=$(CURDIR)/tests/clock_report_fault/delay_port_register.tcl
+	if LEVEL=eq_partition ODB=$(CLOCK_FAULT).odb SPEF= OUT=$(CLOCK_FAULT).txt \
+	  $(call ORFS,eq_partition) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl; then \
+	  echo "clock-report-fault: the report passed a delayed port register"; exit 1; fi
+	grep -q '^clock core_clk corner slow .*: FAIL$$' $(CLOCK_FAULT).txt
+	@echo "clock-report-fault: the report failed the delayed port register, as it should"
+
 checks: $(BUILD)/eq_partition/reports/place_check.txt $(BUILD)/rewa_eq/reports/place_check.txt
 	for level in eq_partition rewa_eq; do \
 	  $(PYTHON) scripts/cell_counts.py $(BUILD)/$$level/placed.def --check; \
