@@ -46,10 +46,12 @@ def under_pad(x, y, straps, half):
     """
     points = []
     for x1, y1, x2, y2 in straps:
-        if x1 == x2 and abs(x1 - x) <= half and min(y1, y2) <= y <= max(y1, y2):
-            points.append((x1, y))
-        elif y1 == y2 and abs(y1 - y) <= half and min(x1, x2) <= x <= max(x1, x2):
-            points.append((x, y1))
+        low_y, high_y, low_x, high_x = min(y1, y2), max(y1, y2), min(x1, x2), max(x1, x2)
+        # A strap that ends under the pad is fed at the point of it nearest the pad's centre.
+        if x1 == x2 and abs(x1 - x) <= half and low_y - half <= y <= high_y + half:
+            points.append((x1, min(max(y, low_y), high_y)))
+        elif y1 == y2 and abs(y1 - y) <= half and low_x - half <= x <= high_x + half:
+            points.append((min(max(x, low_x), high_x), y1))
     return points
 
 
