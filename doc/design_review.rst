@@ -212,3 +212,25 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        sign-off gate simulation runs in the C++ simulator, and a failure there is first checked
        against this.
      - scan shift and memory BIST simulations (run 026)
+   * - W10
+     - Gate-level simulation starts every register from a random value. The reset registers of
+       the top's spine could read released at the first clock edge, so the spine's emission
+       assertion fired at time zero in every run on the partition's synthesized netlist.
+     - minor
+     - Fixed in the testbench: assertions are off from time zero until the power-on reset has
+       been held for its full length. The RTL is unchanged.
+     - sign-off gate simulation of the partition (run 028)
+   * - W11
+     - Not every port is registered next to its pin. Inside the partition the last flop of scan
+       chain 22 and its output buffer sit 192 um from ``scan_out[22]``, whose transition at a
+       10 fF load is 0.438 ns at the slow corner; bits of the ring output bus reach 0.336 ns.
+       At the top, the partition's timing view gives ``scan_out[22]`` 0.367 ns, over the
+       0.32 ns limit. At the top, ``scan_in[203]`` runs 250 um
+       from its pin to its first load.
+     - moderate
+     - Not fixed. A 200 ps transition bound on the partition's outputs cut every output's
+       transition to 108 ps at most in a trial build, but that layout missed setup by 1.6 ps on
+       an input port path, so it is not taken yet. A routed-ECO step that buffers a slow input
+       port at its pin was tried in the same build and is not taken either.
+     - transition report of the partition's ports and the top's sign-off electrical check
+       (run 028)
