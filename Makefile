@@ -243,6 +243,15 @@ clock-report-fault: $(BUILD)/eq_partition/final.def
 	grep -q '^clock core_clk corner slow .*: FAIL$$' $(CLOCK_FAULT).txt
 	@echo "clock-report-fault: the report failed the delayed port register, as it should"
 
+# Proof that the partitions' scan_out pins feed only buffers, lockup latches
+# and the top's scan_out ports, which the functional mode's false path
+# through them needs; it must also fail on a netlist with a functional load
+.PHONY: scan-out-paths
+scan-out-paths: $(BUILD)/rewa_eq/final.def
+	$(PYTHON) checks/scan_out_paths.py $(BUILD)/rewa_eq/final.v
+	if $(PYTHON) checks/scan_out_paths.py $(BUILD)/rewa_eq/final.v --inject-functional-load; then \
+	  echo "scan-out-paths: the check passed a functional load"; exit 1; fi
+
 checks: $(BUILD)/eq_partition/reports/place_check.txt $(BUILD)/rewa_eq/reports/place_check.txt
 	for level in eq_partition rewa_eq; do \
 	  $(PYTHON) scripts/cell_counts.py $(BUILD)/$$level/placed.def --check; \
@@ -288,7 +297,7 @@ ci-flow:
 	  $(PYTHON) scripts/check_route_drc.py --level $$level \
 	    $(BUILD)/flow/reports/asap7/$$level/base/5_route_drc.rpt || exit 1; \
 	done
-	$(MAKE) gate-checks equiv
+	$(MAKE) gate-checks equiv scan-out-paths
 
 ci-early: ci-flow
 	for level in eq_partition rewa_eq; do \

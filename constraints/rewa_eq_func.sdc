@@ -28,6 +28,8 @@ set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
 set_false_path -setup -to [get_ports scan_out*]
 # A partition's chain ends on a functional flop whose state runs on to the
 # lockup latch at the top's scan_out pin, which only shift samples.
+# checks/scan_out_paths.py proves on the routed netlist that these pins reach
+# nothing but buffers, lockup latches and the top's scan_out ports.
 set_false_path -setup -through [get_pins {u_partition_*/scan_out[*]}]
 # A chain that starts in another domain still crosses from the core clock's
 # port budget, and a crossing keeps a bound. One shift period serves, since
