@@ -26,6 +26,7 @@ module ring_host (
   bit monitor_enable = 1'b0;
   bit busy = 1'b0;
   bit collecting = 1'b0;
+  bit idle_since_reset = 1'b0;
   logic [15:0] returned [2];
   int returned_count = 0;
 
@@ -48,12 +49,18 @@ module ring_host (
       if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
         fail("ring_out_valid is unknown");
       end else if (ring_out_valid) begin
+        idle_since_reset = 1'b0;
         if (collecting && returned_count < 2) begin
           returned[returned_count] = ring_out_data;
           returned_count++;
         end else begin
           fail($sformatf("stray beat %h at ring_out", ring_out_data));
         end
+      end else if (idle_since_reset && ring_out_data !== 16'h0000) begin
+        // The last node clears its data at reset and changes it only with a beat, so the
+        // data output reads zero from the reset to the first beat.
+        fail($sformatf("ring_out_data is %h before the first beat after reset", ring_out_data));
+        idle_since_reset = 1'b0;
       end else if (collecting && returned_count == 1) begin
         fail("returned frame has no data beat in the cycle after its header");
         returned_count = 2;
@@ -69,6 +76,7 @@ module ring_host (
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
     monitor_enable = 1'b0;
+    idle_since_reset = 1'b0;
     collecting = 1'b0;
     busy = 1'b0;
   endtask
@@ -92,6 +100,7 @@ module ring_host (
       ring_in_valid = 1'b0;
       ring_in_data = '0;
     end
+    idle_since_reset = 1'b1;
     monitor_enable = 1'b1;
   endtask
 
