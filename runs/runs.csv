@@ -50,3 +50,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 026-scan-clock-eco-build,0d1802e,rewa_eq,synth,,,,,,,12981
 026-scan-clock-eco-build,0d1802e,rewa_eq,place,31.9,0.0,11.3,,,,24246
 026-scan-clock-eco-build,0d1802e,rewa_eq,final,21.6,0.0,6.5,9,0,,27737
+028-top-slew-eco-build,09b0c72,rewa_eq,final,21.6,0.0,6.3,9,0,,27767
+028-partition-output-slew-trial,09b0c72+trial,eq_partition,final,-1.6,-1.6,13.4,,,,151987
+028-partition-output-slew-trial,09b0c72+trial,rewa_eq,final,31.2,0.0,9.5,,,,27307
