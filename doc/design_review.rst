@@ -234,3 +234,16 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        port at its pin was tried in the same build and is not taken either.
      - transition report of the partition's ports and the top's sign-off electrical check
        (run 028)
+   * - W12
+     - The flat timing check budgets the top's input ports against the wrong register. The
+       constraints take each port's delay from the clock's mean arrival, and in the flattened
+       design that mean counts the partitions' own registers, about 100 ps later on the tree
+       than the top's. The check therefore reads the ``ch_data`` ports 45 ps short of setup and
+       the ring inputs 26 ps short of hold, where sign-off's top timing, which counts only the
+       top's registers, passes them. It also fails on 1,288 tie-cell outputs that have no
+       parasitics.
+     - moderate
+     - Not fixed: the check still fails as a whole. Paths across a partition's pins, which the
+       check exists for, pass in every mode at both corners (worst setup +24.0 ps, hold
+       +18.2 ps).
+     - flat timing with the sign-off parasitics of run 028

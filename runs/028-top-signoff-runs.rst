@@ -105,6 +105,28 @@ changed placement missed setup by 1.6 ps (flow extraction) on the input port pat
 ``ch_data_q[136]``, whose input buffer was placed far from its pin (24 fF of port wire), so the
 trial is not taken. Both figures are in ``runs.csv`` as ``028-partition-output-slew-trial``.
 
+Flat timing
+-----------
+
+``tools/check_flat_timing.sh`` ran on the sign-off parasitics of both levels (the top's from the
+crossings group, the partition's from ``--only parasitics``), every mode at SS and FF. It fails.
+Across a partition's pins every path passes:
+
+=========  ===============================  ===============================
+Corner     worst setup across a boundary    worst hold across a boundary
+=========  ===============================  ===============================
+SS         +24.0 ps (partition 2's           +69.2 ps (spine to partition 1's
+           ``llr_valid`` to the spine)       ``ch_data_q``)
+FF         +241.3 ps                         +18.2 ps (reset to partition 6)
+=========  ===============================  ===============================
+
+The misses are on the top's own port paths: ``ch_data[39]`` to its port register -45.4 ps of
+setup at SS, and ``ring_in_data[1]`` -26.3 ps of hold at FF. In the flattened design the port
+delays are taken from a partition register (572 ps on the tree at SS) as the clock's mean
+arrival, about 100 ps later than the top's own mean, so these paths are budgeted differently from
+sign-off's top timing, which passes them. 1,288 tie-cell outputs have no parasitics, which the
+check also fails. Both stand in Rewa-EQ design review as W12.
+
 Other checks of this run
 ------------------------
 
