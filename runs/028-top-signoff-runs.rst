@@ -54,9 +54,13 @@ sdc, constrained, exceptions pass; the false path through the partitions' scan_o
 gatesim                      pass, 16 items (synthesized and final netlist, four starts each)
 coverage                     pass
 goals                        pass: 92.18 tones per us, 2,600 cycles of latency
-mutants                      open: 23 of 30 (bar 26) and 12 of 20 in control (bar 14)
+mutants                      open: 23 of 30 (bar 26) and 12 of 20 in control (bar 14); with the
+                             ring data check of commit ``2bab5e1``, 24 of 30 and 12 of 20
 levels                       open: the partition has no passing whole run on its GDS
-drc, lvs                     see below
+lvs                          pass (8 items); the kit has no LVS deck, so the GDS's metal and vias
+                             were traced to the cells' pins, and the partitions to their pins
+drc                          not judged: the merged GDS is cut into 1,199 windows of about two
+                             minutes each at two jobs, and the run was stopped after 19 of them
 ===========================  ======================================================================
 
 Excerpts::
@@ -126,6 +130,15 @@ delays are taken from a partition register (572 ps on the tree at SS) as the clo
 arrival, about 100 ps later than the top's own mean, so these paths are budgeted differently from
 sign-off's top timing, which passes them. 1,288 tie-cell outputs have no parasitics, which the
 check also fails. Both stand in Rewa-EQ design review as W12.
+
+Partition checks on the layout of run 026
+-----------------------------------------
+
+* ``--only drc`` (eight jobs): pass, 1,741 s. The deck ran on 120 of the die's 600 windows,
+  which sign-off draws; the SRAMs count as their LEF pins.
+* The CI function step at the partition (``--only lock,design,bench,coverage,mutants``) with the
+  bench of commit ``2bab5e1``: pass, mutants included.
+* ``--only parasitics``: pass; its SPEF files served the flat timing above.
 
 Other checks of this run
 ------------------------
