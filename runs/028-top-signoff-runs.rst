@@ -30,8 +30,8 @@ simulation, coverage, mutants, DRC and LVS ran side by side with a partition sim
 trial build. Its sign-off process then held 17 GB. The checks that had reported stand below; the
 rest were run afterwards on the same layout with ``--only``, each group with its own output
 folder, and the top's power table and crossing list corrected in between (commit ``c13b489``).
-The run therefore gives no whole verdict, and ``runs/signoff.csv`` holds only the figures of the
-groups run with ``--record``.
+The run therefore gives no whole verdict, and ``runs/signoff.csv``, which sign-off writes with
+``--record``, holds only the five figures of the constraint and routing group.
 
 ===========================  ======================================================================
 Check                        Result
