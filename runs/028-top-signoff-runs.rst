@@ -59,8 +59,10 @@ mutants                      open: 23 of 30 (bar 26) and 12 of 20 in control (ba
 levels                       open: the partition has no passing whole run on its GDS
 lvs                          pass (8 items); the kit has no LVS deck, so the GDS's metal and vias
                              were traced to the cells' pins, and the partitions to their pins
-drc                          not judged: the merged GDS is cut into 1,199 windows of about two
-                             minutes each at two jobs, and the run was stopped after 19 of them
+drc                          not judged: the merged GDS is cut into 1,199 windows. At two jobs
+                             19 were checked in 18 minutes; a second attempt at twelve jobs
+                             checked 36 in about five minutes after half an hour of cutting,
+                             which puts a whole run over three hours. Both were stopped.
 ===========================  ======================================================================
 
 Excerpts::
