@@ -147,6 +147,7 @@ Other checks of this run
 
 * ``make gate-checks`` on the routed netlists of ``09b0c72``: the scan shift passed on 204 of 204
   chains, and memory BIST through the TAP on all 72 macros with every fail bit clear.
+  ``make equiv``: both routed netlists proved equal to the RTL (exit 0 at both levels).
 * ``make clock-report-fault``: the clock report failed, as it must, on a copy of the routed
   partition whose register ahead of ``ch_credit`` takes its clock through eight added buffers
   (184.8 ps off the mean at SS against 33.9 ps).
