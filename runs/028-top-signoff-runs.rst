@@ -141,6 +141,9 @@ Partition checks on the layout of run 026
 * The CI function step at the partition (``--only lock,design,bench,coverage,mutants``) with the
   bench of commit ``2bab5e1``: pass, mutants included.
 * ``--only parasitics``: pass; its SPEF files served the flat timing above.
+* ``--only clocks,sdc,constrained,exceptions`` (two jobs, 13,892 s, most of it in one timing
+  audit an hour long for each mode): all four pass (clocks 24 items; 11 exceptions over 292
+  endpoints).
 
 Other checks of this run
 ------------------------
