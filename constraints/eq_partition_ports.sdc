@@ -7,6 +7,10 @@ if {![info exists port_drivers] || $port_drivers} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 }
 set_load 10 [all_outputs]
+# An output's transition at the pin is held well inside the library's 320 ps,
+# since the top adds its own wire after it and the timing views carry the
+# partition's wire to the pin.
+set_max_transition 200 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95

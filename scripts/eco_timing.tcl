@@ -41,6 +41,44 @@ foreach inst [$block getInsts] {
 # since timing repair alone leaves their transition over the library limit.
 remove_fillers
 global_route -start_incremental
+# Where the level sets ECO_PORT_SLEW_PS, an input port net whose loads see a
+# slower transition than that gets a buffer at the pin: the slew repair
+# buffers only behind a port's first load, and so can't shorten the port's
+# own wire.
+if {[info exists ::env(ECO_PORT_SLEW_PS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr {2 * $dbu}]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[lsearch -exact $clock_ports [$bterm getName]] >= 0} { continue }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::env(ECO_PORT_SLEW_PS)} { continue }
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set bx [expr {min(max($px, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
+    set by [expr {min(max($py, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
+    puts [format "eco: port %s load slew %.1f ps, buffered at (%.1f, %.1f)" [$bterm getName] $worst $bx $by]
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER_CELL) -net [$net getName] -location [list $bx $by] \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+  puts "eco: $port_buffers input ports buffered at their pins"
+}
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }

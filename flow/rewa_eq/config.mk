@@ -102,3 +102,8 @@ export ECO_HOLD_MARGIN = 3
 # library's 320 ps transition limit at the slow corner; the ECO buffers them
 # to 15% inside it first.
 export ECO_SLEW_MARGIN = 15
+# Input ports whose loads see more than 85% of the transition limit, such
+# as a scan input whose first load was placed 250 um from its pin, get a
+# buffer at the pin first.
+export ECO_PORT_SLEW_PS = 272
+export ECO_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
