@@ -51,6 +51,11 @@ STATUS_WAITING = 2
 # lasts until the tone's pass-two read (at least about 500 cycles later).
 HOLD_MARGIN = 250
 
+# Held loads in the workload and loads runs carry a channel this far (per component) from the
+# refined one that pass two writes back, so a held load that is lost or parked in the wrong word
+# changes the next symbol's LLRs. The small drift of other loads seldom does.
+HELD_DRIFT = 0.02
+
 # A load counts as held or not only when it is this far from the pass-two read in the model's
 # schedule, because the RTL's task lengths differ from the model's estimates.
 READ_MARGIN = 400
@@ -403,13 +408,17 @@ def workload(blocks, symbols):
             else:
                 stream.load(arrival - int(generator.integers(60, 600)), number, carrier.load_word(number, 0.002))
 
-    # In every partition, a held load for tone 2 of local block 0 and then a load for tone 2 of
-    # local block 1, which must not take the held one's place.
+    # In every partition, held loads for tones 0 to 2 of local block 0 in three hold entries, and
+    # then a load for tone 2 of local block 1, which must not take the third one's place.
     arrival = start + period
     for partition in range(PARTITIONS):
         number = TONES_PER_BLOCK * partition + 2
         other = number + TONES_PER_BLOCK * PARTITIONS
-        stream.load(arrival + number * SPACING + 5, number, carrier.load_word(number, 0.002), "held")
+        for offset, earlier in ((1, number - 2), (3, number - 1)):
+            if earlier % 29 != 0:
+                stream.load(arrival + number * SPACING + offset, earlier, carrier.load_word(earlier, HELD_DRIFT),
+                            "held")
+        stream.load(arrival + number * SPACING + 5, number, carrier.load_word(number, HELD_DRIFT), "held")
         stream.load(arrival + number * SPACING + 40, other, carrier.load_word(other, 0.002))
 
     between = run.close(stream)
@@ -495,8 +504,8 @@ def resets():
 
 
 def loads():
-    """Loads to blocks in flight at their first and last tone, and a partition whose held loads
-    take its credits so that ch_ready falls."""
+    """Loads to blocks in flight at their first and last tone, several held at once in every
+    partition, and two partitions whose held loads take their credits so that ch_ready falls."""
     run = Run("loads", 103)
     carrier = small_carrier(run, settings={"NOISE_VAR": 0x0040, "LLR_SCALE": 0x0030})
     period = carrier.tones * SPACING
@@ -504,7 +513,7 @@ def loads():
     stream = run.stream("loads")
     stream.load_all(carrier, 0)
     start = 64
-    for symbol in range(4):
+    for symbol in range(5):
         stream.symbol(carrier, start + symbol * period)
 
     def arrival(symbol, block, index):
@@ -512,7 +521,8 @@ def loads():
 
     def load(cycle, block, index, intent="before"):
         number = block * TONES_PER_BLOCK + index
-        stream.load(cycle, number, carrier.load_word(number, 0.003), intent)
+        drift = HELD_DRIFT if intent == "held" else 0.003
+        stream.load(cycle, number, carrier.load_word(number, drift), intent)
 
     # Symbol 1: first and last tone of blocks in flight
     load(arrival(1, 0, 0) - 1, 0, 0, "held")
@@ -530,11 +540,23 @@ def loads():
             load(arrival(symbol, block, 1) + 2, block, 1, "held")
             load(arrival(symbol, block, 1) + 40, block, 10)
 
-    # Symbol 2: seven held loads on partition 3, then loads that must wait for its credits
-    for index in range(7):
+    # Three loads held at once in every partition, each in its own hold entry, for tones that the
+    # next symbol uses
+    for block in range(PARTITIONS):
+        for index in range(3):
+            load(arrival(1, block, 6) + 1 + 2 * index, block, 4 + index, "held")
+
+    # Symbol 2: eight held loads on partition 3, then loads that must wait for its credits. The
+    # eighth load's beats are already on their way when ch_ready falls, so all eight hold entries
+    # fill and the search for a free one is tested to the last entry.
+    for index in range(8):
         load(arrival(2, 3, 7) + 1 + 2 * index, 3, index, "held")
     load(arrival(2, 3, 7) + 20, 1, 1, "any")
     load(arrival(2, 3, 7) + 24, 2, 6, "any")
+
+    # Symbol 4: eight held loads on partition 6 as well
+    for index in range(8):
+        load(arrival(4, 6, 7) + 1 + 2 * index, 6, index, "held")
 
     between = run.close(stream)
     run.read_counters(1, between, ("HELD_LOADS", "CH_ERRORS"))
