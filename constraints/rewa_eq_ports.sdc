@@ -10,8 +10,20 @@ set_timing_derate -late 1.05
 
 source /opt/signoff/sdc.tcl
 
+# Reference registers
+# Port delays count from the register nearest the clock's mean arrival. A
+# session that times the partitions flat names the top's own register in
+# port_reference(CLOCK) instead, because the partitions' registers sit later
+# on the tree and would pull the mean away from the port registers.
+proc port_clock {clock} {
+  if {[info exists ::port_reference($clock)]} {
+    return [list -clock $clock -reference_pin $::port_reference($clock)]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # Core clock ports
-set core [at_mean_arrival core_clk]
+set core [port_clock core_clk]
 set core_share [expr {0.4 * [get_property [get_clocks core_clk] period]}]
 
 # Tone input
@@ -30,7 +42,7 @@ set_output_delay {*}$core -max $llr_output_delay [get_ports llr_*]
 set_output_delay {*}$core -min 0 [get_ports llr_*]
 
 # Ring
-set ring [at_mean_arrival ring_clk]
+set ring [port_clock ring_clk]
 set ring_share [expr {0.4 * [get_property [get_clocks ring_clk] period]}]
 set_input_delay {*}$ring -max $ring_share [get_ports ring_in_*]
 set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
@@ -47,7 +59,7 @@ set_output_delay {*}$core -max $core_share [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # TAP
-set tap [at_mean_arrival tck]
+set tap [port_clock tck]
 set tap_share [expr {0.4 * [get_property [get_clocks tck] period]}]
 set_input_delay {*}$tap -max $tap_share [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
