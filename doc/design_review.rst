@@ -240,10 +240,29 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        design that mean counts the partitions' own registers, about 100 ps later on the tree
        than the top's. The check therefore reads the ``ch_data`` ports 45 ps short of setup and
        the ring inputs 26 ps short of hold, where sign-off's top timing, which counts only the
-       top's registers, passes them. It also fails on 1,288 tie-cell outputs that have no
-       parasitics.
+       top's registers, passes them. It also fails on 1,288 drivers without parasitics. These
+       were first taken for tie cells, but they are full-adder carry outputs (161 in each
+       partition copy) that drive nothing, so the extraction writes no net for them.
      - moderate
-     - Not fixed: the check still fails as a whole. Paths across a partition's pins, which the
-       check exists for, pass in every mode at both corners (worst setup +24.0 ps, hold
-       +18.2 ps).
-     - flat timing with the sign-off parasitics of run 028
+     - Fixed in the check. It hands the constraints the top's own register nearest the mean over
+       the top's registers as each clock's port reference, as sign-off does, and lists drivers
+       whose net has no load instead of failing on them. Any other net without parasitics still
+       fails. The top's port paths now agree with sign-off's top timing to about 1 ps. The
+       functional and BIST modes pass at both corners (worst setup +13.7 ps, hold +9.2 ps, and
+       across a partition's pins +24.0 ps and +18.2 ps). Shift still fails, on W13.
+     - flat timing with the sign-off parasitics of run 028, and its failure on a copy of the
+       top's SPEF without one loaded net
+   * - W13
+     - In shift the tester drives ``core_clk`` and ``ring_clk`` from one edge, but the top's two
+       trees do not reach a partition's clock pins together. In the hold check, with its 5%
+       derate, ``ring_clk`` reaches ``u_partition_5`` 73 ps after ``core_clk`` at SS and
+       ``u_partition_0`` 64 ps before it at FF.
+       Each partition is timed with both clocks arriving at once, so only flat timing sees the
+       ring and core crossings inside the partitions miss hold: ``request_seen_low`` to
+       ``u_core_ready_sync.stage[0]`` by 24.4 ps at SS and 7.9 ps at FF, and ``header[0]`` to
+       ``reg_address[0]`` by 4.8 ps at FF.
+     - minor
+     - Not fixed. Every such path ends on a scan flop's D pin, which shift does not select, so
+       no shifted bit is at risk. A capture cycle on the shift clock would use these paths, and
+       no mode times it.
+     - flat timing in shift with the sign-off parasitics of run 028

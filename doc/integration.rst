@@ -65,6 +65,12 @@ The block's budgets assume 20 ps of setup and 8 ps of hold uncertainty at the pi
 mean clock arrival at the port registers. Every crossing between the clocks is inside the block
 behind synchronizers, so the chip needs no constraint between them.
 
+That mean covers the top's own registers, since sign-off times the top with the partitions as
+Liberty views. A flat run with the partitions' netlists must keep it so, or the partitions'
+later registers move every port budget. The flat timing check reads the SDC once for the clocks,
+sets ``port_reference(CLOCK)`` to the top register nearest that mean and reads the SDC again
+(Rewa-EQ design checks, section Flat timing).
+
 Resets
 ======
 
