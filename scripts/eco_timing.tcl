@@ -79,6 +79,35 @@ if {[info exists ::env(ECO_PORT_SLEW_PS)]} {
   }
   puts "eco: $port_buffers input ports buffered at their pins"
 }
+# Where the level sets ECO_INPUT_BUFFER_VT, a port buffer of the floorplan
+# (input*) on a path short of the setup margin takes that threshold.
+# The repair weighs such a swap against area and stops short of it, though
+# the port's wire binds the path and nothing else can shorten it.
+if {[info exists ::env(ECO_INPUT_BUFFER_VT)]} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set swapped 0
+  foreach port [get_ports -filter "direction == input"] {
+    if {[lsearch -exact $clock_ports [get_full_name $port]] >= 0} { continue }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} { continue }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![string match input* [get_full_name $cell]]} { continue }
+      if {![regexp {^(BUF\w+_ASAP7_75t)_(R|L)$} [get_property $cell ref_name] -> base vt]} { continue }
+      set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+      if {![string is double -strict $slack] || $slack >= $::env(ECO_SETUP_MARGIN)} { continue }
+      puts [format "eco: input buffer %s at %.1f ps to %s" [get_full_name $cell] $slack $::env(ECO_INPUT_BUFFER_VT)]
+      replace_cell $cell ${base}_$::env(ECO_INPUT_BUFFER_VT)
+      incr swapped
+    }
+  }
+  puts "eco: $swapped input port buffers swapped"
+}
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }
@@ -115,8 +144,15 @@ puts "eco: $changed instances new, resized or moved, [dict size $nets] nets to r
 global_route -end_incremental
 
 # Detailed routing of the open nets, fill and supply connections
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+detailed_route {*}$route_args
+# A crowded patch can take the router more than one call to close; each
+# call goes on from the wires of the last
+for {set call 2} {$call <= 4 && [detailed_route_num_drvs] > 0} {incr call} {
+  puts "eco: [detailed_route_num_drvs] router violations left, detailed routing call $call"
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

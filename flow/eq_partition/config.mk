@@ -77,5 +77,7 @@ export SETUP_SLACK_MARGIN = 10
 # from a setup window that the derates on the whole tree leave narrow.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
+# Input port buffers on paths short of the setup margin go to SLVT
+export ECO_INPUT_BUFFER_VT = SL
 
 export SKIP_REPORT_METRICS = 0
