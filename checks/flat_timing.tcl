@@ -175,6 +175,12 @@ if {$parasitics} {
       lappend bare $driver_name
       continue
     }
+    # A driver pin on no net at all drives nothing either
+    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+      puts $unloaded_list "$driver_name [get_property [get_cells -of_objects $pin] ref_name] (no net)"
+      incr unloaded
+      continue
+    }
     with_output_to_variable net_report {
       report_net $pin
     }
