@@ -265,7 +265,11 @@ runs/%-placed.png: $(BUILD)/%/placed.def scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd def=$< -rd image=$@ -rd width=800 \
 	  -rd lefs="$(LEFS) $(abspath $(wildcard $(VIEWS)/eq_partition.lef))"
 
-images: runs/eq_partition-placed.png runs/rewa_eq-placed.png
+runs/%-routed.png: $(BUILD)/%/final.def scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def=$< -rd image=$@ -rd width=1200 \
+	  -rd lefs="$(LEFS) $(abspath $(wildcard $(VIEWS)/eq_partition.lef))"
+
+images: $(foreach level,eq_partition rewa_eq,runs/$(level)-placed.png runs/$(level)-routed.png)
 
 clean:
 	rm -rf $(BUILD)/eq_partition $(BUILD)/rewa_eq $(BUILD)/flow
