@@ -87,7 +87,8 @@ that is not written or not yet run says so in its row.
      - moderate
      - Each spine stage registers credit returns westwards, and the counters cover the longer round
        trip.
-     - flat timing (script written, not yet run on a routed top), loads, with the channel port held by credits
+     - flat timing on the sign-off parasitics of run 028 (the credit paths across the partitions'
+       pins pass), loads, with the channel port held by credits
    * - D11
      - Four complex lanes per column at N = 4 came to 55,000 to 70,000 instances per partition
        against 41,000.
@@ -228,12 +229,14 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        0.32 ns limit. At the top, ``scan_in[203]`` runs 250 um
        from its pin to its first load.
      - moderate
-     - Not fixed. A 200 ps transition bound on the partition's outputs cut every output's
-       transition to 108 ps at most in a trial build, but that layout missed setup by 1.6 ps on
-       an input port path, so it is not taken yet. A routed-ECO step that buffers a slow input
-       port at its pin was tried in the same build and is not taken either.
-     - transition report of the partition's ports and the top's sign-off electrical check
-       (run 028)
+     - Partly fixed in run 029. The partition bounds its outputs' transition to 200 ps, and the
+       top's routed ECO buffers an input port at its pin where its loads see more than 272 ps.
+       The top's electrical check then finds one pin over the limit, against 17 in run 028. The
+       top's north pins stand over the partitions, where no row lies, so the buffer of
+       ``scan_in[202]`` is legalized in the spine 237 um from its pin, and its input reads
+       0.363 ns at SS. A pin plan that puts the scan ports over the channels between the
+       partitions would end this, and is not made.
+     - sign-off electrical check of both levels (runs 028 and 029)
    * - W12
      - The flat timing check budgets the top's input ports against the wrong register. The
        constraints take each port's delay from the clock's mean arrival, and in the flattened
@@ -264,5 +267,39 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
      - minor
      - Not fixed. Every such path ends on a scan flop's D pin, which shift does not select, so
        no shifted bit is at risk. A capture cycle on the shift clock would use these paths, and
-       no mode times it.
-     - flat timing in shift with the sign-off parasitics of run 028
+       no mode times it. On the layouts of run 029 the misses are 5.3 ps at SS and 67.3 ps at FF
+       (``header[4]`` to ``reg_address[4]`` in ``u_partition_3``).
+     - flat timing in shift with the sign-off parasitics of runs 028 and 029
+   * - W14
+     - The partition's grid cut its M5 straps at the SRAMs' grid halo, which was as wide as the
+       rows' halo (2 um). The rail of the first row beside a macro then got no via stack where
+       the straps stopped on it, and was fed along its length from the next stacks. Sign-off's
+       worst drop, 1.99% on VDD, sat at a clock buffer on such a row (run 027).
+     - moderate
+     - The SRAMs' grid halo is 1 um, so the core straps pass over that rail, and the M5 straps
+       stand 2.7 um apart instead of 5.4 um. The flow's own drop analysis of the routed
+       partition fell from 35.8 to 11.0 mV on VDD and from 29.8 to 9.8 mV on VSS, for 4,178
+       tracks of global-route overflow against 1,357 before, which detailed routing cleared.
+     - sign-off IR drop of the partition (run 029)
+   * - W15
+     - Stitching puts each of the top's chain-end lockup latches at its ``scan_out`` pin, but
+       placement is free to move it along its two nets, and the flow's constraints gave the way
+       from the latch to the pin 6 ns. In shift the latch opens on the falling edge, which leaves
+       that way 1 ns before the port's budget. In one build the placer put the latch of
+       ``scan_out[43]`` 435 um from its pin and the top missed setup in shift by 33 ps.
+     - moderate
+     - The flow's constraints bound the way from each such latch to its pin to 850 ps. The top's
+       shift setup is +227.6 ps in the flow's report and passes at sign-off.
+     - sign-off slack of the top in shift (run 029)
+
+   * - W16
+     - The top's input port registers meet hold in the flow's extraction by 7 ps at FF, but
+       sign-off's extraction reads the same paths 8 to 9 ps shorter, so two endpoints miss hold
+       at sign-off (``ch_data[35]`` to ``port_data[35]``, -0.9 ps, run 029). A trial that padded
+       hold to 12 ps in the routed ECO moved the miss to ``ch_data[186]`` (-0.3 ps), because the
+       ECO's own extraction already read 7.6 ps after its padding and the final extraction 5.3 ps.
+     - moderate
+     - Not fixed. Repair against sign-off's own parasitics of the routed top, as a scripted ECO
+       stage, is the next step. Taking the input ports' minimum delay 10 ps early in the flow's
+       constraints alone would serve too.
+     - sign-off slack of the top (run 029, and the trial beside it)
