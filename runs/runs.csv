@@ -53,3 +53,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 028-top-slew-eco-build,09b0c72,rewa_eq,final,21.6,0.0,6.3,9,0,,27767
 028-partition-output-slew-trial,09b0c72+trial,eq_partition,final,-1.6,-1.6,13.4,,,,151987
 028-partition-output-slew-trial,09b0c72+trial,rewa_eq,final,31.2,0.0,9.5,,,,27307
+029-grid-and-slew-build,c913f57,eq_partition,synth,,,,,,,132142
+029-grid-and-slew-build,c913f57,eq_partition,place,16.8,0.0,0.5,,,,145938
+029-grid-and-slew-build,c913f57,eq_partition,final,0.9,0.0,13.1,4178,0,,151980
+029-grid-and-slew-build,c913f57,rewa_eq,synth,,,,,,,12981
+029-grid-and-slew-build,c913f57,rewa_eq,place,29.0,0.0,9.4,,,,23297
+029-grid-and-slew-build,c913f57,rewa_eq,final,34.1,0.0,7.0,22,0,,26652
+029-top-hold-margin-trial,c913f57+trial,rewa_eq,final,34.1,0.0,5.3,,,,
