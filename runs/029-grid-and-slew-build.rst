@@ -137,14 +137,22 @@ lvs                          pass (7 items)
 clocks                       pass (33 items)
 sdc, constrained             pass (31 and 26 items)
 exceptions                   pass (3 items)
-drc                          not judged when this record was written: 914 of 1,199 windows
-                             checked at ten jobs, beside the other runs
+drc                          pass: the deck's 258 rules on 1,199 of the die's 5,995 windows (the
+                             draw of the default seed), no wire, via, pin or cell of the database
+                             missing from the GDS; 730,891 markers lie in 16 rules that sign-off
+                             does not judge because stock blocks break them too. The run took
+                             3 h 47 min at ten jobs beside the other runs
+power, ir                    pass: 11.67 mW of the top's own cells on the workload; drop 1.031%
+                             (6.5 mV) on VDD and 0.842% on VSS against 1.6%
+goals, bench                 pass: 92.18 tones per us and 2,600 cycles with the bench of commit
+                             ``ca2c111``
 ===========================  ======================================================================
 
+The DRC run's record step reported an error, since a run of DRC alone gives no figure to record.
 Not judged when this record was written: the partition's IR drop on the new grid (its run was
 killed during this check, and a run of ``--only ir`` was still simulating the workload), its DRC,
-gate-level simulation, mutants, clocks and constraint checks, and the top's power, IR drop,
-goals, bench, gate-level simulation and mutants. The top's mutants check on the same RTL and bench
+gate-level simulation, mutants, clocks and constraint checks, and the top's gate-level
+simulation and mutants. The top's mutants check on the same RTL and bench
 (commit ``ca2c111``) catches 24 of 30 over all modules and 15 of 20 in control logic. They stay in
 ``signoff/pending`` with their last judged figures, or as not judged.
 
