@@ -280,7 +280,9 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        stand 2.7 um apart instead of 5.4 um. The flow's own drop analysis of the routed
        partition fell from 35.8 to 11.0 mV on VDD and from 29.8 to 9.8 mV on VSS, for 4,178
        tracks of global-route overflow against 1,357 before, which detailed routing cleared.
-     - sign-off IR drop of the partition (run 029)
+       Sign-off reads 0.42% on VDD and 0.43% on VSS against 0.8% (run 029), and with the top's
+       1.03% the sum is 1.47% against 2.4%.
+     - sign-off IR drop of the partition (run 029) and the IR drop sum
    * - W15
      - Stitching puts each of the top's chain-end lockup latches at its ``scan_out`` pin, but
        placement is free to move it along its two nets, and the flow's constraints gave the way
