@@ -156,6 +156,8 @@ Check                        Result
 ir                           pass: 0.422% (2.66 mV) on VDD and 0.434% (2.73 mV) on VSS against
                              0.8%, fed over the 129 M6 pin shapes of each net; run 027 read 1.99%
                              and 0.83% on the old grid
+routing                      pass (6 items)
+drc                          pass (3 items), on the sampled windows of the default seed
 ===========================  ======================================================================
 
 With the top's 1.031%, ``checks/ir_total.py`` adds up 1.466% (9.23 mV) against the 2.4% left at
@@ -163,8 +165,8 @@ the workload's power, and passes.
 
 The DRC run's record step reported an error, since a run of DRC alone gives no figure to record.
 The partition's IR run reported the same error for its record step. Not judged when this record
-was written: the partition's DRC,
-gate-level simulation, mutants, clocks and constraint checks, and the top's gate-level
+was written: the partition's gate-level simulation, mutants, clocks and constraint
+checks, and the top's gate-level
 simulation and mutants. The top's mutants check on the same RTL and bench
 (commit ``ca2c111``) catches 24 of 30 over all modules and 15 of 20 in control logic. They stay in
 ``signoff/pending`` with their last judged figures, or as not judged.
