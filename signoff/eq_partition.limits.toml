@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 82000
+# planned size at MAC_COLUMNS = 4, as first synthesized (Rewa-EQ specification, section Floorplan)
+cells = 132000
 
 [[timing.clock]]
 name = "core_clk"
@@ -36,3 +37,8 @@ macro_mw = { fakeram_256x128 = 2.8, fakeram7_64x256 = 2.2 }
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# frozen outline, 242.244 x 231.120 um
+[[goal]]
+figure = "die_area_um2"
+max = 55990

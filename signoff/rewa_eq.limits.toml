@@ -85,3 +85,8 @@ min = 91.7
 [[goal]]
 figure = "bench_latency_cycles"
 max = 3072
+
+# frozen outline, 1,083.024 x 541.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 586600
