@@ -28,3 +28,17 @@ set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] 10000
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# Ring and core crossings onto scan flops
+# Every scan flop's SE is driven from scan_en, which is held high here, so its D
+# pin is never selected while the chains shift. The two clock trees reach a
+# partition up to 73 ps apart, and the ring/core crossings inside a partition
+# that end on a D pin miss hold only in flat timing. Those hold checks are
+# dropped in this mode alone; checks/scan_d_pins.py proves on the routed
+# netlists that every scan flop's SE is driven from scan_en.
+proc scan_d_pins {clock} {
+  set flops [get_cells -quiet -filter "ref_name =~ SDF*" [all_registers -clock $clock -edge_triggered]]
+  return [get_pins -quiet -of_objects $flops -filter "lib_pin_name == D"]
+}
+set_false_path -hold -from [get_clocks core_clk] -to [scan_d_pins ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [scan_d_pins core_clk]
