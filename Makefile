@@ -41,7 +41,9 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PARTITION_RTL := $(PACKAGES) $(COMMON_RTL) rtl/top/ring_node.sv \
   $(filter-out $(PACKAGES),$(sort $(wildcard rtl/partition/*.sv)))
 TOP_RTL := $(PACKAGES) $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/partition/eq_partition.sv
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The mode constraints are read only by reports and checks, so a change to
+# them builds nothing again
+CONSTRAINTS := $(filter-out %_func.sdc %_bist.sdc %_shift.sdc,$(sort $(wildcard constraints/*.sdc)))
 
 # The flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -252,6 +254,16 @@ scan-out-paths: $(BUILD)/rewa_eq/final.def
 	if $(PYTHON) checks/scan_out_paths.py $(BUILD)/rewa_eq/final.v --inject-functional-load; then \
 	  echo "scan-out-paths: the check passed a functional load"; exit 1; fi
 
+# Proof that every scan flop's SE is driven from scan_en, which the shift
+# mode's hold exception on their D pins needs; it must also fail on a netlist
+# with one enable moved elsewhere
+.PHONY: scan-d-pins
+scan-d-pins: $(BUILD)/eq_partition/final.def $(BUILD)/rewa_eq/final.def
+	$(PYTHON) checks/scan_d_pins.py $(BUILD)/eq_partition/final.v $(BUILD)/rewa_eq/final.v
+	if $(PYTHON) checks/scan_d_pins.py $(BUILD)/eq_partition/final.v $(BUILD)/rewa_eq/final.v \
+	  --inject-bad-enable; then \
+	  echo "scan-d-pins: the check passed a scan enable that is not driven from scan_en"; exit 1; fi
+
 checks: $(BUILD)/eq_partition/reports/place_check.txt $(BUILD)/rewa_eq/reports/place_check.txt
 	for level in eq_partition rewa_eq; do \
 	  $(PYTHON) scripts/cell_counts.py $(BUILD)/$$level/placed.def --check; \
@@ -301,7 +313,7 @@ ci-flow:
 	  $(PYTHON) scripts/check_route_drc.py --level $$level \
 	    $(BUILD)/flow/reports/asap7/$$level/base/5_route_drc.rpt || exit 1; \
 	done
-	$(MAKE) gate-checks equiv scan-out-paths
+	$(MAKE) gate-checks equiv scan-out-paths scan-d-pins
 
 ci-early: ci-flow
 	for level in eq_partition rewa_eq; do \
