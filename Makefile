@@ -283,6 +283,20 @@ runs/%-routed.png: $(BUILD)/%/final.def scripts/layout_image.py
 
 images: $(foreach level,eq_partition rewa_eq,runs/$(level)-placed.png runs/$(level)-routed.png)
 
+# Whole sign-off from the committed files: both levels built, signed off in
+# turn and checked by every script of the project's own on the same layouts.
+# SIGNOFF_FLAGS (--release, --record) goes to both runs; the shift and BIST
+# logs land in $(BUILD)/handoff/logs.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff:
+	MAKE='$(MAKE)' THREADS=$(THREADS) BUILD=$(BUILD) PYTHON=$(PYTHON) \
+	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
+	  CHECK_SCAN_SHIFT='$(CHECK_SCAN_SHIFT)' CHECK_MBIST_GATE='$(CHECK_MBIST_GATE)' \
+	  CHECK_XPROP='$(CHECK_XPROP)' CHECK_FLAT_TIMING='$(CHECK_FLAT_TIMING)' \
+	  scripts/signoff_all.sh
+
 clean:
 	rm -rf $(BUILD)/eq_partition $(BUILD)/rewa_eq $(BUILD)/flow
 
