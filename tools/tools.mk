@@ -24,3 +24,4 @@ EQUIV_VERSION_CMD := $(EQUIV_EXE) --version
 CHECK_XPROP := tools/check_xprop.sh
 CHECK_SCAN_SHIFT := tools/check_scan_shift.sh
 CHECK_MBIST_GATE := tools/check_mbist_gate.sh
+CHECK_FLAT_TIMING := tools/check_flat_timing.sh
