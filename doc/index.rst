@@ -8,4 +8,6 @@ Rewa-EQ
    specification
    interface
    integration
+   chain_map
+   bist_map
    design_review
