@@ -264,6 +264,33 @@ scan-d-pins: $(BUILD)/eq_partition/final.def $(BUILD)/rewa_eq/final.def
 	  --inject-bad-enable; then \
 	  echo "scan-d-pins: the check passed a scan enable that is not driven from scan_en"; exit 1; fi
 
+# Chain and BIST maps of the routed layouts, with every flop and macro in
+# build/maps. Their summaries are committed in doc/, and check-maps must also
+# fail on a copy of each with one table row changed.
+MAPS := $(BUILD)/maps
+# The run whose layouts the summaries describe
+MAP_RUN := 031
+MAP_LAYOUTS := $(BUILD)/eq_partition/final.def $(BUILD)/rewa_eq/final.def
+.PHONY: maps check-maps
+
+$(MAPS)/chain_map.rst: $(MAP_LAYOUTS) scripts/chain_map.py scripts/routed_netlist.py
+	$(PYTHON) scripts/chain_map.py --build $(BUILD) --run $(MAP_RUN) --out $(MAPS)
+
+$(MAPS)/bist_map.rst: $(MAP_LAYOUTS) scripts/bist_map.py scripts/routed_netlist.py $(sort $(PARTITION_RTL) $(TOP_RTL)) \
+  tb/tap_host.sv checks/mbist_gate/mbist_gate_tb.sv
+	$(PYTHON) scripts/bist_map.py --build $(BUILD) --run $(MAP_RUN) --out $(MAPS)
+
+maps: $(MAPS)/chain_map.rst $(MAPS)/bist_map.rst
+
+check-maps: maps
+	for name in chain_map bist_map; do \
+	  $(PYTHON) scripts/compare_maps.py doc/$$name.rst $(MAPS)/$$name.rst || exit 1; \
+	  status=0; $(PYTHON) scripts/compare_maps.py doc/$$name.rst $(MAPS)/$$name.rst --alter-row || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "check-maps: the comparison did not find the changed row of $$name.rst"; exit 1; fi; \
+	done
+	@echo "check-maps: both summaries match, and a changed row fails each, as it should"
+
 checks: $(BUILD)/eq_partition/reports/place_check.txt $(BUILD)/rewa_eq/reports/place_check.txt
 	for level in eq_partition rewa_eq; do \
 	  $(PYTHON) scripts/cell_counts.py $(BUILD)/$$level/placed.def --check; \
@@ -313,7 +340,7 @@ ci-flow:
 	  $(PYTHON) scripts/check_route_drc.py --level $$level \
 	    $(BUILD)/flow/reports/asap7/$$level/base/5_route_drc.rpt || exit 1; \
 	done
-	$(MAKE) gate-checks equiv scan-out-paths scan-d-pins
+	$(MAKE) gate-checks equiv scan-out-paths scan-d-pins check-maps
 
 ci-early: ci-flow
 	for level in eq_partition rewa_eq; do \
