@@ -177,10 +177,10 @@ chains 0 to 199 in partition k div 25 and chains 200 to 203 at the top.
      - Flops per chain
    * - 0 to 199
      - 25 per partition, each leaving through a lockup latch at the top
-     - given in the chain map
+     - given in Rewa-EQ scan chain map
    * - 200 to 203
      - top
-     - given in the chain map
+     - given in Rewa-EQ scan chain map
 
 The chain map also lists the flops left off the chains (the reset synchronizers and every register
 clocked by ``tck``) with the reason. The SDFHx1 flops have only a QN output, so a chain inverts where it holds an odd number of
@@ -188,8 +188,8 @@ them.
 
 Memory BIST runs through the TAP on all 72 macros at once. The tester loads MBIST_CTRL with 0 and
 then 1, polls MBIST_STATUS until the eight done bits are set, reads the 72 fail bits, and loads
-MBIST_CTRL with 0 again. The steps and the bit map are in Rewa-EQ interface, section TAP. The IDCODE
-is 0x1EA01001.
+MBIST_CTRL with 0 again. The steps and the bit map are in Rewa-EQ interface, section TAP, and Rewa-EQ
+memory BIST map names the macro behind every fail bit. The IDCODE is 0x1EA01001.
 
 Checks
 ======
