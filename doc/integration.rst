@@ -514,7 +514,8 @@ chains this TAP with others. Test-Logic-Reset selects IDCODE and clears MBIST_CT
 Memory BIST runs through the TAP on all 72 macros at once. The tester loads MBIST_CTRL with 0 and
 then 1, reads MBIST_STATUS until the eight done bits are set, checks the 72 fail bits and loads
 MBIST_CTRL with 0 again. The march takes a few microseconds at core speed, and the ports are closed
-while it runs. Rewa-EQ interface, section TAP, gives the steps and the macro numbers.
+while it runs. Rewa-EQ interface, section TAP, gives the steps and the macro numbers, and Rewa-EQ memory BIST
+map names the macro behind every fail bit.
 
 Scan chains
 -----------
@@ -524,7 +525,7 @@ the chains of partition p, and chains 200 to 203 are the top's. Every partition 
 through a lockup latch beside its ``scan_out`` pin, clocked like the chain's last flop, so
 ``scan_out`` changes half a shift period after the rising edge. Each scan flop passes its inverted
 state on, so a chain of odd length inverts, and the latches do not invert. The top's own chains end
-on a flop, so their ``scan_out`` changes just after the rising edge. The chain maps give
+on a flop, so their ``scan_out`` changes just after the rising edge. Rewa-EQ scan chain map gives
 every chain's flops, domains and latches, and list the flops left off the chains.
 
 .. list-table:: Chains, run 031
