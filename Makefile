@@ -41,9 +41,10 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PARTITION_RTL := $(PACKAGES) $(COMMON_RTL) rtl/top/ring_node.sv \
   $(filter-out $(PACKAGES),$(sort $(wildcard rtl/partition/*.sv)))
 TOP_RTL := $(PACKAGES) $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/partition/eq_partition.sv
-# The mode constraints are read only by reports and checks, so a change to
-# them builds nothing again
-CONSTRAINTS := $(filter-out %_func.sdc %_bist.sdc %_shift.sdc,$(sort $(wildcard constraints/*.sdc)))
+# The mode constraints and the top's views constraints are read only by
+# reports, checks and the hand-off, so a change to them builds nothing again
+CONSTRAINTS := $(filter-out %_func.sdc %_bist.sdc %_shift.sdc constraints/rewa_eq_views.sdc, \
+  $(sort $(wildcard constraints/*.sdc)))
 
 # The flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -283,8 +284,104 @@ runs/%-routed.png: $(BUILD)/%/final.def scripts/layout_image.py
 
 images: $(foreach level,eq_partition rewa_eq,runs/$(level)-placed.png runs/$(level)-routed.png)
 
+# Hand-off views of both levels from the final databases, in one folder with
+# a manifest. RUN names the run that made the layouts.
+RUN ?= unrecorded
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LEVELS := eq_partition rewa_eq
+HANDOFF_MACROS := $(basename $(notdir $(MACRO_LIBS)))
+# SPEF at the corners that the flow times; Liberty at the typical one too
+SPEF_CORNERS := slow fast
+LIB_CORNERS := slow typical fast
+MODES := func shift bist
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v \
+  $(foreach corner,$(LIB_CORNERS),$(level)_$(corner).lib) \
+  $(foreach corner,$(SPEF_CORNERS),$(level)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(level)_$(mode).sdc))
+# Each session takes seconds, so it keeps to a few threads beside long runs
+HANDOFF_THREADS := 4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+STEP_TIME = /usr/bin/time -a -o $(HANDOFF_WORK)/times.txt -f "$(1) %e s"
+
+# Old views are removed first, so that a step that fails leaves none behind
+# for the manifest. The sign-off logs under logs/ stay.
+$(HANDOFF_WORK)/views.done: $(BUILD)/eq_partition/final_views.done $(BUILD)/eq_partition/final.def \
+  $(BUILD)/rewa_eq/final.def scripts/handoff_gds.py scripts/extract_corner.tcl scripts/write_views.tcl \
+  scripts/write_mode_sdc.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	rm -f $@ $(HANDOFF_WORK)/times.txt $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) manifest.json manifest.txt)
+
+# Partition views and netlists as the flow wrote them
+	cp $(VIEWS)/eq_partition.lef $(foreach corner,$(LIB_CORNERS),$(VIEWS)/eq_partition_$(corner).lib) $(HANDOFF)/
+	cp $(BUILD)/eq_partition/final.gds $(HANDOFF)/eq_partition.gds
+	for level in $(HANDOFF_LEVELS); do cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; done
+
+# Top GDS, checked for the partition and the macros
+	$(call STEP_TIME,gds rewa_eq) $(KLAYOUT_PYTHON) scripts/handoff_gds.py $(BUILD)/rewa_eq/final.gds \
+	  --block-gds $(BUILD)/eq_partition/final.gds --macros $(HANDOFF_MACROS) \
+	  --out $(HANDOFF)/rewa_eq.gds --report $(HANDOFF_WORK)/gds.json
+
+# Parasitics, each corner in a session of its own
+	for level in $(HANDOFF_LEVELS); do \
+	  for corner in $(SPEF_CORNERS); do \
+	    ODB=$(BUILD)/$$level/final.odb CORNER_NAME=$$corner SPEF_OUT=$(HANDOFF)/$${level}_$$corner.spef \
+	      $(call STEP_TIME,spef $$level $$corner) $(call ORFS,$$level) run \
+	      RUN_SCRIPT=$(CURDIR)/scripts/extract_corner.tcl NUM_CORES=$(HANDOFF_THREADS) \
+	      RUN_LOG_NAME_STEM=handoff_spef_$$corner; \
+	  done; \
+	done
+
+# Top abstract and timing views, each corner in a session of its own
+	for corner in $(LIB_CORNERS); do \
+	  CORNER_NAME=$$corner STAGE=final ODB=$(BUILD)/rewa_eq/final.odb SPEF=$(BUILD)/rewa_eq/final.spef \
+	    VIEWS=$(HANDOFF) $(call STEP_TIME,views rewa_eq $$corner) $(call ORFS,rewa_eq) run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner NUM_CORES=$(HANDOFF_THREADS) \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/eq_partition_typical.lib' \
+	    RUN_LOG_NAME_STEM=handoff_views_$$corner; \
+	done
+
+# Constraints of each mode
+	for level in $(HANDOFF_LEVELS); do \
+	  for mode in $(MODES); do \
+	    LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/final.odb SPEF=$(BUILD)/$$level/final.spef \
+	      SDC_OUT=$(HANDOFF)/$${level}_$$mode.sdc $(call STEP_TIME,sdc $$level $$mode) $(call ORFS,$$level) run \
+	      RUN_SCRIPT=$(CURDIR)/scripts/write_mode_sdc.tcl NUM_CORES=$(HANDOFF_THREADS) \
+	      RUN_LOG_NAME_STEM=handoff_sdc_$$mode; \
+	  done; \
+	done
+	touch $@
+
+# The manifest is written on every call, for the RUN given and for the
+# sign-off logs that may have come since
+.PHONY: handoff
+handoff: $(HANDOFF_WORK)/views.done
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run $(RUN) \
+	  --expect $(HANDOFF_VIEWS) --gds-report $(HANDOFF_WORK)/gds.json \
+	  $(foreach level,$(HANDOFF_LEVELS),--layout $(level)=$(BUILD)/$(level)/final.odb)
+	cat $(HANDOFF_WORK)/times.txt
+
+# The manifest seen to fail: a folder with one view empty, one cut short and
+# the rest missing must give no manifest
+HANDOFF_FAULT := $(BUILD)/handoff_fault
+.PHONY: handoff-manifest-fault
+handoff-manifest-fault:
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	touch $(HANDOFF_FAULT)/rewa_eq.v
+	printf 'VERSION 5.8 ;\nMACRO rewa_eq\n' > $(HANDOFF_FAULT)/rewa_eq.lef
+	if $(PYTHON) scripts/handoff_manifest.py $(HANDOFF_FAULT) --run fault --expect $(HANDOFF_VIEWS) \
+	  2> $(HANDOFF_FAULT)/manifest.log; then \
+	  echo "handoff-manifest-fault: the manifest passed missing, empty and cut views"; exit 1; fi
+	cat $(HANDOFF_FAULT)/manifest.log
+	grep -q '^handoff_manifest: rewa_eq.v: empty$$' $(HANDOFF_FAULT)/manifest.log
+	grep -q '^handoff_manifest: rewa_eq.lef: has no closing END LIBRARY$$' $(HANDOFF_FAULT)/manifest.log
+	grep -q '^handoff_manifest: rewa_eq.gds: missing$$' $(HANDOFF_FAULT)/manifest.log
+	test ! -e $(HANDOFF_FAULT)/manifest.json
+	@echo "handoff-manifest-fault: the manifest failed the missing, empty and cut views, as it should"
+
 clean:
-	rm -rf $(BUILD)/eq_partition $(BUILD)/rewa_eq $(BUILD)/flow
+	rm -rf $(BUILD)/eq_partition $(BUILD)/rewa_eq $(BUILD)/flow $(HANDOFF) $(HANDOFF_WORK)
 
 FORCE:
 

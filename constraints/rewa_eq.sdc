@@ -17,8 +17,11 @@ source constraints/rewa_eq_ports.sdc
 # scan_en and test_mode are constant in every mode that sign-off times, and
 # each mode's constraints set them by case analysis. The layout leaves them
 # free, so that the paths through the scan muxes are repaired for hold as
-# well, and times nothing from them.
-set_false_path -from [get_ports {scan_en test_mode}]
+# well, and times nothing from them. The timing views keep their arcs, since
+# the chip times the pins in each of its modes.
+if {![info exists view_arcs]} {
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # Scan ports
 # Scan data moves only at the 10 ns shift clock, so each scan port path gets

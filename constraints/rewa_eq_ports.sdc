@@ -1,7 +1,11 @@
 # rewa_eq ports, common to every mode
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# The timing views are written without drivers, since the model writer would
+# count the clock port's driver into every arc.
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation
