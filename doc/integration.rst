@@ -12,7 +12,14 @@ the block.
 Hand-off views
 ==============
 
-The Makefile builds every view from the signed-off databases, so a clean checkout reproduces them.
+``make handoff RUN=NNN`` writes the views of both levels from their final databases into
+``build/handoff/``, where NNN is the run in ``runs/`` that made the layouts. Each session of the
+layout tool writes one corner or one mode, and on the layouts of run 031 the whole job took 98 s
+at four threads. The folder also holds a manifest (``manifest.json``, and ``manifest.txt`` to read)
+with every file's size and SHA-256, the routed databases' SHA-256, the commit and whether the work
+tree was clean, the run, and how each kind of view was made. ``make signoff`` leaves its shift and
+BIST simulation logs in ``build/handoff/logs/``, and the manifest lists them when they are there.
+The job fails, and leaves no manifest, when a view is missing, empty or cut short.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +28,36 @@ The Makefile builds every view from the signed-off databases, so a clean checkou
    * - View
      - Content
    * - GDS
-     - ``rewa_eq`` with the partitions and all 72 macros merged in, ASAP7 layers
+     - ``rewa_eq.gds`` as the flow streamed it, with the eight partitions in it, and
+       ``eq_partition.gds``. The job checks that the top's ``eq_partition`` cell equals the
+       partition's own GDS (and merges that GDS in with KLayout where it does not). The 72 SRAMs
+       are placed as empty cells, because the kit has an abstract only for ``fakeram_256x128`` and
+       ``fakeram7_64x256``.
    * - LEF
-     - abstract of ``rewa_eq``, pins on their edges, routing blockage on M1 to M7, supply pins on M9
+     - an abstract of each level with every used layer blocked over the outline. Signal pins are on
+       their edges on M4 to M7. The top's supply pins are the ends of its grid at the die edge (M1,
+       M2, M6 and M8); the M9 straps under the bumps are not pins in it.
    * - Liberty
-     - one timing model per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written from the
-       routed top with its partitions
+     - one timing model a corner for each level, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C), from the routed database with the layout's constraints less the input
+       drivers, so ``scan_en`` keeps its arcs
    * - netlist
-     - the final Verilog netlist of the top and of ``eq_partition``, with scan stitched
+     - the routed Verilog netlist of the top and of ``eq_partition``, with scan stitched
    * - SPEF
-     - parasitics per corner for the top and for ``eq_partition``, to read with ``-path`` for each
-       instance in flat timing
+     - one file a corner (slow and fast) for each level, to read with ``-path`` for each
+       partition instance in flat timing. The platform's extraction rules hold one model, so the
+       two corners carry the same parasitics.
    * - SDC
-     - one file per mode (func, bist and shift), the clocks and port budgets below, in ps and fF
+     - one file a mode (func, shift and bist) for each level, in ps and fF, written out after the
+       mode's constraints were read on the routed database, so nothing is sourced. Port delays name
+       the register pin nearest the clock tree's mean arrival in that layout. The bist file equals
+       the func file.
 
 The macros' Liberty is typical only, so the SS and FF models carry a 10% derate on the macro paths
-and their figures are estimates.
+and their figures are estimates. The timing models hold no exception given with ``-through`` or
+``-to`` (the false paths through the partitions' ``scan_out`` pins, for one), so a path that such
+an exception relaxes is timed in full at the chip. The top's abstract opens no window over its
+pins, as the partition's does for the top's router.
 
 Clocks
 ======
