@@ -322,7 +322,7 @@ signoff:
 	MAKE='$(MAKE)' THREADS=$(THREADS) BUILD=$(BUILD) PYTHON=$(PYTHON) \
 	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
 	  CHECK_SCAN_SHIFT='$(CHECK_SCAN_SHIFT)' CHECK_MBIST_GATE='$(CHECK_MBIST_GATE)' \
-	  CHECK_XPROP='$(CHECK_XPROP)' CHECK_FLAT_TIMING='$(CHECK_FLAT_TIMING)' \
+	  CHECK_XPROP='$(CHECK_XPROP)' CHECK_FLAT_TIMING='$(CHECK_FLAT_TIMING)' RUN=$(RUN) \
 	  scripts/signoff_all.sh
 =======
 # Hand-off views of both levels from the final databases, in one folder with

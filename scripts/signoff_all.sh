@@ -85,7 +85,8 @@ for level in eq_partition rewa_eq; do
   step "route_drc_$level" $python scripts/check_route_drc.py --level $level \
     $build/flow/reports/asap7/$level/base/5_route_drc.rpt
 done
-step proofs $make_cmd THREADS="$threads" equiv scan-out-paths scan-d-pins
+step proofs $make_cmd THREADS="$threads" equiv scan-out-paths scan-d-pins check-maps handoff-manifest-fault
+step handoff $make_cmd THREADS="$threads" handoff RUN="${RUN:-unrecorded}"
 
 date -u '+ended %H:%M:%S UTC' | tee -a "$summary"
 cp "$summary" "$handoff/logs/"
