@@ -324,7 +324,7 @@ signoff:
 	  CHECK_SCAN_SHIFT='$(CHECK_SCAN_SHIFT)' CHECK_MBIST_GATE='$(CHECK_MBIST_GATE)' \
 	  CHECK_XPROP='$(CHECK_XPROP)' CHECK_FLAT_TIMING='$(CHECK_FLAT_TIMING)' RUN=$(RUN) \
 	  scripts/signoff_all.sh
-=======
+
 # Hand-off views of both levels from the final databases, in one folder with
 # a manifest. RUN names the run that made the layouts.
 RUN ?= unrecorded
