@@ -272,13 +272,20 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        ``u_core_ready_sync.stage[0]`` by 24.4 ps at SS and 7.9 ps at FF, and ``header[0]`` to
        ``reg_address[0]`` by 4.8 ps at FF.
      - minor
-     - Not fixed. Every such path ends on a scan flop's D pin, which shift does not select, so
-       no shifted bit is at risk. A capture cycle on the shift clock would use these paths, and
-       no mode times it. On the layouts of run 029 the misses are 5.3 ps at SS and 67.3 ps at FF
-       (``header[4]`` to ``reg_address[4]`` in ``u_partition_3``), and on those of run 031,
-       whose top tree is new, 64.2 ps at SS and 28.8 ps at FF (``acknowledge_core`` to its
-       synchronizer in ``u_partition_6``).
-     - flat timing in shift with the sign-off parasitics of runs 028, 029 and 031
+     - Fixed in the shift constraints. The paths are unused in shift rather than short of hold:
+       every one ends on a scan flop's D pin, and ``scan_en`` deselects D in every scan flop while
+       the chains shift, so no shifted bit is at risk. The shift constraints of the top drop hold
+       from each of the two clocks to the D pins of the other clock's scan flops, and
+       ``checks/scan_d_pins.py`` proves on the routed netlists that every scan flop's SE is driven
+       from ``scan_en`` (it fails on a copy with one enable moved). Before the change the misses
+       were 5.3 ps at SS and 67.3 ps at FF on the layouts of run 029 and 64.2 ps at SS and
+       28.8 ps at FF on those of run 031 (``acknowledge_core`` to its synchronizer in
+       ``u_partition_6``). On the run 031 layouts shift now passes flat at SS (hold +26.2 ps)
+       and FF (+12.7 ps). A capture cycle with both clocks on the tester's one edge would use
+       these paths, and no mode times it, so capture pulses one clock at a time (Rewa-EQ
+       integration notes, section Test access).
+     - flat timing in shift with the sign-off parasitics of runs 028, 029 and 031; the scan D-pin
+       proof and its injected failure
    * - W14
      - The partition's grid cut its M5 straps at the SRAMs' grid halo, which was as wide as the
        rows' halo (2 um). The rail of the first row beside a macro then got no via stack where
@@ -352,3 +359,13 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        The interface and the specification now state that a replaced held load returns its
        credit at once, and that HELD_LOADS counts every held load.
      - saturation (which also catches the HELD_LOADS saturation mutant)
+
+   * - W19
+     - The top's LEF abstract, written for the hand-off, has supply pins only where the grid meets
+       the die edge (M1, M2, M6 and M8). The M9 straps under the bumps, which the chip's bump
+       connection lands on, are not pins in it, and the abstract opens no window over the signal
+       pins as the partition's abstract does.
+     - minor
+     - Not fixed. Pins on the M9 straps need a pin layer in the top's grid and so a new layout.
+       The bump plan is given in the integration notes and the sign-off configuration.
+     - the hand-off LEF as written by ``make handoff`` on the run 031 layouts
