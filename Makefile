@@ -309,7 +309,12 @@ runs/%-routed.png: $(BUILD)/%/final.def scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd def=$< -rd image=$@ -rd width=1200 \
 	  -rd lefs="$(LEFS) $(abspath $(wildcard $(VIEWS)/eq_partition.lef))"
 
-images: $(foreach level,eq_partition rewa_eq,runs/$(level)-placed.png runs/$(level)-routed.png)
+runs/%-units.png: $(BUILD)/%/final.def scripts/unit_image.py scripts/routed_netlist.py
+	$(KLAYOUT_PYTHON) scripts/unit_image.py --def $< --image $@ --width 800 \
+	  --lef $(LEFS) $(abspath $(wildcard $(VIEWS)/eq_partition.lef))
+
+images: $(foreach level,eq_partition rewa_eq,runs/$(level)-placed.png runs/$(level)-routed.png \
+  runs/$(level)-units.png)
 
 # Whole sign-off from the committed files: both levels built, signed off in
 # turn and checked by every script of the project's own on the same layouts.
