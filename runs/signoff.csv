@@ -19,8 +19,8 @@ rewa_eq,bench_tones_per_us,92.18
 rewa_eq,cell_area_um2,3611.98
 rewa_eq,core_area_um2,76613.1
 rewa_eq,die_area_um2,586587
-rewa_eq,excepted_endpoints,2748
-rewa_eq,exceptions,26
+rewa_eq,excepted_endpoints,2794
+rewa_eq,exceptions,28
 rewa_eq,hold_slack_ns,0.014427
 rewa_eq,max_delays_ns,58.678
 rewa_eq,period_ns,0.678
