@@ -426,37 +426,99 @@ clean:
 
 FORCE:
 
-# Continuous integration: design and bench checks with mutants at both levels,
-# the flow at full size as far as each level goes, the layout and scan check,
-# slack against the pending list, early sign-off on the placed layouts, the
-# four-state reset check and equivalence
+# Continuous integration: design and bench checks with coverage and mutants
+# at both levels, the four-state reset check, the flow at full size to the
+# routed and ECO'd layouts, the layout and scan check, slack and router
+# violations against the pending list, scan shift and memory BIST on the
+# routed netlists, equivalence, the scan-out and scan D-pin proofs, the chain
+# and BIST map check, and early sign-off on the placed layouts.
+#
+# make ci runs these steps side by side in CI_JOBS slots, each step with a
+# fixed number of threads and a log of its own in $(CI_LOGS). The function
+# runs need only the sources, so they start beside the layout. The layout is
+# built by one make of its own, serial like the flow, and every check of the
+# layouts waits for it, so that nothing of the layout is built twice or by two
+# makes at once.
 CI_OUT := $(BUILD)/ci
-.PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
+CI_LOGS := $(CI_OUT)/logs
+CI_STEP := scripts/ci_step.sh $(CI_LOGS)
+CI_LEVELS := eq_partition rewa_eq
 
-ci-function:
-	signoff lock
-	for level in rewa_eq eq_partition; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(CI_OUT)/$$level-function || exit 1; \
-	done
-	$(CHECK_XPROP)
+# Thread budget
+# While the layout runs, the slots hold it (THREADS) and the two function runs
+# (4 and 3 cores). The layout reaches its ten threads only in placement, clock
+# tree and routing, and the mutant checks spend their first five to ten minutes
+# mostly on one core, so the sum of 17 is seldom drawn at once. Once the layout
+# is built, the two free slots take its checks in pairs of at most four threads.
+CI_JOBS := 4
+CI_FUNCTION_JOBS_rewa_eq := 4
+CI_FUNCTION_JOBS_eq_partition := 3
+CI_EARLY_JOBS := 4
 
-ci-flow:
-	$(MAKE) place checks final $(foreach level,eq_partition rewa_eq,$(BUILD)/$(level)/reports/final_timing.txt \
-	  $(BUILD)/$(level)/reports/final_clock.txt)
-	for level in eq_partition rewa_eq; do \
-	  $(PYTHON) scripts/check_open_slack.py --level $$level \
-	    $(BUILD)/$$level/reports/place_timing.txt $(BUILD)/$$level/reports/final_timing.txt || exit 1; \
-	  $(PYTHON) scripts/check_route_drc.py --level $$level \
-	    $(BUILD)/flow/reports/asap7/$$level/base/5_route_drc.rpt || exit 1; \
-	done
-	$(MAKE) gate-checks equiv scan-out-paths scan-d-pins check-maps
+CI_FUNCTION_STEPS := $(addprefix ci-function-,rewa_eq eq_partition)
+CI_EARLY_STEPS := $(addprefix ci-early-,$(CI_LEVELS))
+CI_SLACK_STEPS := $(addprefix ci-slack-,$(CI_LEVELS))
+CI_EQUIV_STEPS := $(addprefix ci-equiv-,$(CI_LEVELS))
+CI_LAYOUT_CHECKS := $(CI_SLACK_STEPS) ci-scan-shift ci-mbist $(CI_EQUIV_STEPS) ci-proofs
+.PHONY: ci ci-function ci-flow ci-early ci-lock ci-xprop ci-layout \
+  $(CI_FUNCTION_STEPS) $(CI_EARLY_STEPS) $(CI_LAYOUT_CHECKS)
 
-ci-early: ci-flow
-	for level in eq_partition rewa_eq; do \
-	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def \
-	    --out $(CI_OUT)/$$level-early || exit 1; \
-	done
+# Free slots take the waiting steps in this order, so the early runs pair up
+# first and the checks of the layouts follow. A failed step stops only the
+# steps that need it, and the summary lists every step that ran.
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-layout ci-function ci-early ci-flow || status=1; \
+	echo "ci steps:"; \
+	cat $(CI_LOGS)/summary.txt; \
+	exit $$status
+
+ci-function: $(CI_FUNCTION_STEPS) ci-xprop
+ci-flow: ci-layout $(CI_LAYOUT_CHECKS)
+ci-early: $(CI_EARLY_STEPS)
+
+# Function
+ci-lock:
+	$(CI_STEP) lock --print signoff lock
+
+$(CI_FUNCTION_STEPS): ci-function-%: ci-lock
+	$(CI_STEP) function-$* --print signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_FUNCTION_JOBS_$*) --out $(CI_OUT)/$*-function
+
+ci-xprop:
+	$(CI_STEP) xprop --print $(CHECK_XPROP)
+
+# Layout
+# The flow's own makes inherit -j1 from here. Run from a make with -j, they
+# would otherwise start the stages named on one command line together.
+ci-layout:
+	$(CI_STEP) layout $(MAKE) -j1 -S THREADS=$(THREADS) place checks final \
+	  $(foreach level,$(CI_LEVELS),$(BUILD)/$(level)/reports/final_timing.txt $(BUILD)/$(level)/reports/final_clock.txt)
+
+# Checks of the layouts
+$(CI_SLACK_STEPS): ci-slack-%: ci-layout
+	$(CI_STEP) slack-$* --print $(PYTHON) scripts/check_open_slack.py --level $* \
+	  $(BUILD)/$*/reports/place_timing.txt $(BUILD)/$*/reports/final_timing.txt
+	$(CI_STEP) route-drc-$* --print $(PYTHON) scripts/check_route_drc.py --level $* \
+	  $(BUILD)/flow/reports/asap7/$*/base/5_route_drc.rpt
+
+ci-scan-shift: ci-layout
+	$(CI_STEP) scan-shift --print $(CHECK_SCAN_SHIFT)
+
+ci-mbist: ci-layout
+	$(CI_STEP) mbist --print $(CHECK_MBIST_GATE)
+
+$(CI_EQUIV_STEPS): ci-equiv-%: ci-layout
+	$(CI_STEP) equiv-$* $(MAKE) -j1 -S equiv-$*
+
+# The proofs' own targets name the layouts, which this make finds up to date
+ci-proofs: ci-layout
+	$(CI_STEP) proofs $(MAKE) -j1 -S THREADS=$(THREADS) scan-out-paths scan-d-pins check-maps
+
+$(CI_EARLY_STEPS): ci-early-%: ci-layout
+	$(CI_STEP) early-$* --print signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def \
+	  -j $(CI_EARLY_JOBS) --out $(CI_OUT)/$*-early
 
 include tools/equiv.mk
