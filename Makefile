@@ -465,7 +465,7 @@ CI_EARLY_STEPS := $(addprefix ci-early-,$(CI_LEVELS))
 CI_SLACK_STEPS := $(addprefix ci-slack-,$(CI_LEVELS))
 CI_EQUIV_STEPS := $(addprefix ci-equiv-,$(CI_LEVELS))
 CI_LAYOUT_CHECKS := $(CI_SLACK_STEPS) ci-scan-shift ci-mbist $(CI_EQUIV_STEPS) ci-proofs
-.PHONY: ci ci-function ci-flow ci-early ci-lock ci-xprop ci-layout \
+.PHONY: ci ci-function ci-flow ci-early ci-lock ci-xprop ci-synth ci-layout \
   $(CI_FUNCTION_STEPS) $(CI_EARLY_STEPS) $(CI_LAYOUT_CHECKS)
 
 # Free slots take the waiting steps in this order, so the early runs pair up
@@ -488,7 +488,12 @@ ci-early: $(CI_EARLY_STEPS)
 ci-lock:
 	$(CI_STEP) lock --print signoff lock
 
-$(CI_FUNCTION_STEPS): ci-function-%: ci-lock
+# The function runs look at the synthesized netlists as they start, so they
+# wait for synthesis rather than meet a netlist half written
+ci-synth:
+	$(CI_STEP) synth $(MAKE) -j1 -S THREADS=$(THREADS) synth
+
+$(CI_FUNCTION_STEPS): ci-function-%: ci-lock ci-synth
 	$(CI_STEP) function-$* --print signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_FUNCTION_JOBS_$*) --out $(CI_OUT)/$*-function
 
@@ -498,7 +503,7 @@ ci-xprop:
 # Layout
 # The flow's own makes inherit -j1 from here. Run from a make with -j, they
 # would otherwise start the stages named on one command line together.
-ci-layout:
+ci-layout: ci-synth
 	$(CI_STEP) layout $(MAKE) -j1 -S THREADS=$(THREADS) place checks final \
 	  $(foreach level,$(CI_LEVELS),$(BUILD)/$(level)/reports/final_timing.txt $(BUILD)/$(level)/reports/final_clock.txt)
 
