@@ -66,3 +66,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 031-top-grid-build,959268e,eq_partition,final,0.9,0.0,13.1,4178,0,,151980
 031-top-grid-first-try,cadbfdf+trial,rewa_eq,final,23.6,0.0,9.8,44,172,,
 031-top-grid-build,cadbfdf,rewa_eq,final,8.0,0.0,14.9,21,0,,26139
+032-release,a4296a3,eq_partition,final,0.9,0.0,13.1,4178,0,,151980
+032-release,a4296a3,rewa_eq,final,8.0,0.0,14.9,21,0,,26139
