@@ -465,13 +465,13 @@ CI_EARLY_STEPS := $(addprefix ci-early-,$(CI_LEVELS))
 CI_SLACK_STEPS := $(addprefix ci-slack-,$(CI_LEVELS))
 CI_EQUIV_STEPS := $(addprefix ci-equiv-,$(CI_LEVELS))
 CI_LAYOUT_CHECKS := $(CI_SLACK_STEPS) ci-scan-shift ci-mbist $(CI_EQUIV_STEPS) ci-proofs
-.PHONY: ci ci-function ci-flow ci-early ci-lock ci-xprop ci-synth ci-layout \
+.PHONY: ci ci-parallel ci-serial-function ci-serial-flow ci-serial-early ci-function ci-flow ci-early ci-lock ci-xprop ci-synth ci-layout \
   $(CI_FUNCTION_STEPS) $(CI_EARLY_STEPS) $(CI_LAYOUT_CHECKS)
 
 # Free slots take the waiting steps in this order, so the early runs pair up
 # first and the checks of the layouts follow. A failed step stops only the
 # steps that need it, and the summary lists every step that ran.
-ci:
+ci-parallel:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	status=0; \
@@ -479,6 +479,35 @@ ci:
 	echo "ci steps:"; \
 	cat $(CI_LOGS)/summary.txt; \
 	exit $$status
+
+# CI runs the steps in turn, as measured at 2,462 s; ci-parallel runs the same
+# steps side by side and is not yet timed in CI
+ci: ci-serial-function ci-serial-flow ci-serial-early
+
+ci-serial-function:
+	signoff lock
+	for level in rewa_eq eq_partition; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/$$level-function || exit 1; \
+	done
+	$(CHECK_XPROP)
+
+ci-serial-flow:
+	$(MAKE) place checks final $(foreach level,eq_partition rewa_eq,$(BUILD)/$(level)/reports/final_timing.txt \
+	  $(BUILD)/$(level)/reports/final_clock.txt)
+	for level in eq_partition rewa_eq; do \
+	  $(PYTHON) scripts/check_open_slack.py --level $$level \
+	    $(BUILD)/$$level/reports/place_timing.txt $(BUILD)/$$level/reports/final_timing.txt || exit 1; \
+	  $(PYTHON) scripts/check_route_drc.py --level $$level \
+	    $(BUILD)/flow/reports/asap7/$$level/base/5_route_drc.rpt || exit 1; \
+	done
+	$(MAKE) gate-checks equiv scan-out-paths scan-d-pins check-maps
+
+ci-serial-early: ci-serial-flow
+	for level in eq_partition rewa_eq; do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def \
+	    --out $(CI_OUT)/$$level-early || exit 1; \
+	done
 
 ci-function: $(CI_FUNCTION_STEPS) ci-xprop
 ci-flow: ci-layout $(CI_LAYOUT_CHECKS)
