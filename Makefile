@@ -465,13 +465,13 @@ CI_EARLY_STEPS := $(addprefix ci-early-,$(CI_LEVELS))
 CI_SLACK_STEPS := $(addprefix ci-slack-,$(CI_LEVELS))
 CI_EQUIV_STEPS := $(addprefix ci-equiv-,$(CI_LEVELS))
 CI_LAYOUT_CHECKS := $(CI_SLACK_STEPS) ci-scan-shift ci-mbist $(CI_EQUIV_STEPS) ci-proofs
-.PHONY: ci ci-parallel ci-serial-function ci-serial-flow ci-serial-early ci-function ci-flow ci-early ci-lock ci-xprop ci-synth ci-layout \
+.PHONY: ci ci-serial ci-serial-function ci-serial-flow ci-serial-early ci-function ci-flow ci-early ci-lock ci-xprop ci-synth ci-layout \
   $(CI_FUNCTION_STEPS) $(CI_EARLY_STEPS) $(CI_LAYOUT_CHECKS)
 
 # Free slots take the waiting steps in this order, so the early runs pair up
 # first and the checks of the layouts follow. A failed step stops only the
 # steps that need it, and the summary lists every step that ran.
-ci-parallel:
+ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	status=0; \
@@ -480,9 +480,8 @@ ci-parallel:
 	cat $(CI_LOGS)/summary.txt; \
 	exit $$status
 
-# CI runs the steps in turn, as measured at 2,462 s; ci-parallel runs the same
-# steps side by side and is not yet timed in CI
-ci: ci-serial-function ci-serial-flow ci-serial-early
+# The same steps in turn, as CI ran them before (2,462 s)
+ci-serial: ci-serial-function ci-serial-flow ci-serial-early
 
 ci-serial-function:
 	signoff lock
