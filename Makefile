@@ -354,7 +354,7 @@ STEP_TIME = /usr/bin/time -a -o $(HANDOFF_WORK)/times.txt -f "$(1) %e s"
 # for the manifest. The sign-off logs under logs/ stay.
 $(HANDOFF_WORK)/views.done: $(BUILD)/eq_partition/final_views.done $(BUILD)/eq_partition/final.def \
   $(BUILD)/rewa_eq/final.def scripts/handoff_gds.py scripts/extract_corner.tcl scripts/write_views.tcl \
-  scripts/write_mode_sdc.tcl $(wildcard constraints/*.sdc)
+  scripts/supply_pins.py scripts/write_mode_sdc.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	rm -f $@ $(HANDOFF_WORK)/times.txt $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) manifest.json manifest.txt)
 
@@ -386,6 +386,10 @@ $(HANDOFF_WORK)/views.done: $(BUILD)/eq_partition/final_views.done $(BUILD)/eq_p
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/eq_partition_typical.lib' \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner; \
 	done
+
+# The chip's bumps land on the top's M9 straps, which the abstract leaves as
+# obstruction: they become pins of their nets
+	$(PYTHON) scripts/supply_pins.py $(HANDOFF)/rewa_eq.lef $(BUILD)/rewa_eq/final.def --layer M9
 
 # Constraints of each mode
 	for level in $(HANDOFF_LEVELS); do \
