@@ -366,6 +366,10 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        connection lands on, are not pins in it, and the abstract opens no window over the signal
        pins as the partition's abstract does.
      - minor
-     - Not fixed. Pins on the M9 straps need a pin layer in the top's grid and so a new layout.
-       The bump plan is given in the integration notes and the sign-off configuration.
-     - the hand-off LEF as written by ``make handoff`` on the run 031 layouts
+     - Fixed in the hand-off views. ``make handoff`` makes the top's 345 M9 straps pins of VDD
+       and VSS in the abstract, taken from the routed DEF, and drops the M9 obstruction, since M9
+       holds nothing else. The DEF and GDS keep their supply labels at the die edge, since labels
+       on the straps would need a new layout. The signal pins lie on the die edge, where the
+       chip's router reaches them from outside, so no window is opened over them.
+     - ``make handoff`` on the layouts of run 032 (172 VDD and 173 VSS straps made pins, the
+       abstract read back by KLayout with 345 M9 pin shapes)

@@ -43,7 +43,9 @@ The job fails, and leaves no manifest, when a view is missing, empty or cut shor
    * - LEF
      - an abstract of each level with every used layer blocked over the outline. Signal pins are on
        their edges on M4 to M7. The top's supply pins are the ends of its grid at the die edge (M1,
-       M2, M6 and M8); the M9 straps under the bumps are not pins in it.
+       M2, M6 and M8) and its 345 M9 straps under the bumps (172 VDD, 173 VSS), which
+       ``scripts/supply_pins.py`` adds from the routed DEF. M9 holds nothing but those straps, so
+       the top's abstract has no M9 obstruction.
    * - Liberty
      - one timing model a corner for each level, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
        (0.77 V, 0 C), from the routed database with the layout's constraints less the input
@@ -378,7 +380,9 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no power domains. In the DEF their pins
 are the ends of the grid at the die edge (M1 and M2 rails, M6 straps and M8 straps). The chip feeds
-the block from bumps over its whole area, which land on the M9 straps.
+the block from bumps over its whole area, which land on the M9 straps. Those straps are pins in the
+hand-off LEF but not in the DEF or the GDS, whose labels stand only at the die edge, so the chip's
+LVS joins a bump to the block's supply through the metal of the strap.
 
 The top's grid has 0.544 um pairs of M7 straps every 5.265 um, with a VSS and VDD pair on each
 partition column's centre line, and 2 um pairs of M8 and M9 straps every 6.25 um. The M7 straps land

@@ -25,7 +25,9 @@ KINDS = {"gds": "GDS", "lef": "LEF abstract", "lib": "Liberty", "v": "routed net
 
 METHODS = {
     "lef": "write_abstract_lef -bloat_occupied_layers from the routed database. The "
-           "partition's has its pin layer opened again over each pin for the top's router.",
+           "partition's has its pin layer opened again over each pin for the top's router. "
+           "The top's has its M9 supply straps, from the routed DEF, as pins of their nets and "
+           "no M9 obstruction.",
     "lib": "write_timing_model on the routed database with the flow's extraction, one corner "
            "in a session of its own, from the layout's constraints without input drivers "
            "(LEVEL_views.sdc).",
