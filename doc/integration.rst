@@ -49,7 +49,10 @@ The job fails, and leaves no manifest, when a view is missing, empty or cut shor
    * - Liberty
      - one timing model a corner for each level, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
        (0.77 V, 0 C), from the routed database with the layout's constraints less the input
-       drivers, so ``scan_en`` keeps its arcs
+       drivers, so ``scan_en`` keeps its arcs. Each model is written in a session with only its
+       own corner loaded, because with several loaded the fast model takes the slow
+       clock-to-output. The partition's clock-to-output tables span 216 to 535 ps at FF, 255 to
+       708 ps at TT and 327 to 1,026 ps at SS (run 032).
    * - netlist
      - the routed Verilog netlist of the top and of ``eq_partition``, with scan stitched
    * - SPEF
