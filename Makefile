@@ -255,6 +255,16 @@ scan-out-paths: $(BUILD)/rewa_eq/final.def
 	if $(PYTHON) checks/scan_out_paths.py $(BUILD)/rewa_eq/final.v --inject-functional-load; then \
 	  echo "scan-out-paths: the check passed a functional load"; exit 1; fi
 
+# Module-level proofs for survivors of the top's mutant draw, which sign-off's
+# own proofs can't decide at the top's size. The check must also fail when its
+# refuted cases are judged as survivors.
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PYTHON) checks/mutant_proofs.py --out $(BUILD)/checks/mutant_proofs
+	if $(PYTHON) checks/mutant_proofs.py --out $(BUILD)/checks/mutant_proofs_fault \
+	  --only refuted_digit refuted_read_slot --expect-all-equal; then \
+	  echo "mutant-proofs: the check passed mutants that change an output"; exit 1; fi
+
 # Proof that every scan flop's SE is driven from scan_en, which the shift
 # mode's hold exception on their D pins needs; it must also fail on a netlist
 # with one enable moved elsewhere
@@ -436,7 +446,7 @@ clean:
 FORCE:
 
 # Continuous integration: design and bench checks with coverage and mutants
-# at both levels, the four-state reset check, the flow at full size to the
+# at both levels, the survivor proofs, the four-state reset check, the flow at full size to the
 # routed and ECO'd layouts, the layout and scan check, slack and router
 # violations against the pending list, scan shift and memory BIST on the
 # routed netlists, equivalence, the scan-out and scan D-pin proofs, the chain
@@ -469,7 +479,7 @@ CI_EARLY_STEPS := $(addprefix ci-early-,$(CI_LEVELS))
 CI_SLACK_STEPS := $(addprefix ci-slack-,$(CI_LEVELS))
 CI_EQUIV_STEPS := $(addprefix ci-equiv-,$(CI_LEVELS))
 CI_LAYOUT_CHECKS := $(CI_SLACK_STEPS) ci-scan-shift ci-mbist $(CI_EQUIV_STEPS) ci-proofs
-.PHONY: ci ci-serial ci-serial-function ci-serial-flow ci-serial-early ci-function ci-flow ci-early ci-lock ci-xprop ci-synth ci-layout \
+.PHONY: ci ci-serial ci-serial-function ci-serial-flow ci-serial-early ci-function ci-flow ci-early ci-lock ci-xprop ci-mutant-proofs ci-synth ci-layout \
   $(CI_FUNCTION_STEPS) $(CI_EARLY_STEPS) $(CI_LAYOUT_CHECKS)
 
 # Free slots take the waiting steps in this order, so the early runs pair up
@@ -494,6 +504,7 @@ ci-serial-function:
 	    --out $(CI_OUT)/$$level-function || exit 1; \
 	done
 	$(CHECK_XPROP)
+	$(MAKE) mutant-proofs
 
 ci-serial-flow:
 	$(MAKE) place checks final $(foreach level,eq_partition rewa_eq,$(BUILD)/$(level)/reports/final_timing.txt \
@@ -512,7 +523,7 @@ ci-serial-early: ci-serial-flow
 	    --out $(CI_OUT)/$$level-early || exit 1; \
 	done
 
-ci-function: $(CI_FUNCTION_STEPS) ci-xprop
+ci-function: $(CI_FUNCTION_STEPS) ci-xprop ci-mutant-proofs
 ci-flow: ci-layout $(CI_LAYOUT_CHECKS)
 ci-early: $(CI_EARLY_STEPS)
 
@@ -531,6 +542,9 @@ $(CI_FUNCTION_STEPS): ci-function-%: ci-lock ci-synth
 
 ci-xprop:
 	$(CI_STEP) xprop --print $(CHECK_XPROP)
+
+ci-mutant-proofs:
+	$(CI_STEP) mutant-proofs $(MAKE) -j1 -S mutant-proofs
 
 # Layout
 # The flow's own makes inherit -j1 from here. Run from a make with -j, they

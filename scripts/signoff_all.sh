@@ -67,6 +67,7 @@ done
 step scan_shift env SCAN_OUT="$handoff/logs/scan_shift" ${CHECK_SCAN_SHIFT:-false}
 step mbist env MBIST_OUT="$handoff/logs/mbist" ${CHECK_MBIST_GATE:-false}
 step xprop ${CHECK_XPROP:-false}
+step mutant_proofs $make_cmd mutant-proofs
 step flat_timing env FLAT_OUT="$build/checks/flat_timing" ${CHECK_FLAT_TIMING:-false}
 step ir_total $python checks/ir_total.py --runs "$build/signoff"
 step layout_check $make_cmd THREADS="$threads" checks
