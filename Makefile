@@ -264,6 +264,7 @@ mutant-proofs:
 	if $(PYTHON) checks/mutant_proofs.py --out $(BUILD)/checks/mutant_proofs_fault \
 	  --only refuted_digit refuted_read_slot --expect-all-equal; then \
 	  echo "mutant-proofs: the check passed mutants that change an output"; exit 1; fi
+	@echo "mutant-proofs: the refuted cases failed when judged as survivors, as they should"
 
 # Proof that every scan flop's SE is driven from scan_en, which the shift
 # mode's hold exception on their D pins needs; it must also fail on a netlist
