@@ -225,7 +225,7 @@ A load carries one tone's 4x4 channel in two beats with the same ``ch_tone``, ha
 The beats need not come in consecutive cycles, but no beat of another load may come between them.
 The port drops and counts in CH_ERRORS a half 1 that does not follow a half 0 of the same tone, a
 half 0 while a load is open, and a beat whose ``ch_tone`` is 12K or more, with K the current value
-of CARRIER_BLOCKS. A dropped half 0 leaves the open load open.
+of CARRIER_BLOCKS. A dropped half 0, or a dropped half 1 of another tone, leaves the open load open.
 
 Credits
 -------
@@ -249,7 +249,7 @@ same tone of the previous symbol was taken, the tone uses the channel that this 
 refinement wrote back.
 
 A load whose tone has entered its partition but not yet been read for pass two is held there until
-that read, and keeps its credit meanwhile. A newer load for the same tone replaces the held one,
+that read, and keeps its credit meanwhile. A load for a tone of an aborted block is not held. A newer load for the same tone replaces the held one,
 whose credit then returns at once, so a tone never holds more than one credit. At the planned task
 lengths a hold lasts up to 2,088 cycles, and never longer than PART_LATENCY. Loads to other tones
 pass a held one. If seven loads wait in one partition, ``ch_ready`` stays low for every partition
@@ -286,8 +286,9 @@ partition 7, and back out through a register to ``ring_out``. A frame is two bea
 A node passes a frame whose hop count is not 0 with the count decremented, two ring cycles after it
 arrived. The node whose count is 0 serves the frame, sets the status and, for a read, the data word,
 and passes it on. Frames whose status is not 0 pass every later node unchanged, so a served frame
-leaves with hop count 0. The top node gives status 3 at once to a reserved command or a hop count
-above 8. Every partition serves a broadcast whatever its hop count, and the broadcast leaves with
+leaves with hop count 0. A broadcast, and a frame that the top node ends with status 3, leave with
+the hop count as sent. The top node gives status 3 at once to a reserved command, or to a read or
+write with a hop count above 8. Every partition serves a broadcast whatever its hop count, and the broadcast leaves with
 the highest status code that any partition gave. The data word of a write, and of a frame refused or
 in error, leaves as it was sent.
 
@@ -297,7 +298,8 @@ the ring. The time a frame takes is not fixed, because a serving node holds it w
 crosses into the core domain and back.
 
 A register is served by four-phase request and acknowledge. While the core domain is in reset the
-ring node returns every frame for a register as refused and cancels a pending request. After the
+ring node returns every frame that it serves as refused, whatever its address, and cancels a
+pending request. After the
 core reset ends the core side takes a request only once it has seen the request low.
 
 Top registers (hop 0)
@@ -401,7 +403,8 @@ Partition registers (hop 1 + p)
      - 0
      - loads that were held, 16-bit saturating
 
-Any other address returns status 3, for a broadcast too.
+Any other address returns status 3, for a broadcast too. A broadcast to a counter clears it in every
+partition.
 
 A partition captures NOISE_VAR, REFINE_STEP and LLR_SCALE for a block when the block's first tone
 enters the partition, and the whole block uses them. Seen from the ports, a block whose first tone is
@@ -485,7 +488,8 @@ tester may drive its first state sequence from the next edge on.
 
 Macro m is 0 to 2 for channel bank 0 slices 0 to 2, 3 to 5 for bank 1 slices 0 to 2, 6 for the
 vector store, 7 for the low half and 8 for the high half of the inverse store. A fail bit is valid
-only with its partition's done bit high.
+only with its partition's done bit high. MBIST_STATUS is defined from the first start after
+power-up.
 
 A test runs as follows:
 
@@ -496,7 +500,8 @@ A test runs as follows:
 3. Read MBIST_STATUS until the eight done bits are set. The march makes ten passes of 256
    accesses, a few microseconds at core speed.
 4. Load MBIST_CTRL with 0. The macros return to the datapath, STATUS bit 0 falls 16 core cycles
-   later, and the tone port waits for tone_first.
+   later, and the tone port waits for tone_first. The tone port accepts again two cycles before
+   ``ch_ready`` rises.
 
 Scan ports
 ==========
@@ -586,7 +591,7 @@ straight from a flop. There is no combinational path through a partition.
    * - ``llr_valid``
      - out
      - 1
-     - LLRs of one tone, PART_LATENCY cycles after its port register held it
+     - LLRs of one tone, in cycle t + PART_LATENCY + 1 for a tone sampled at the pin in cycle t
    * - ``llr_first``
      - out
      - 1
@@ -628,7 +633,8 @@ straight from a flop. There is no combinational path through a partition.
      - 25
      - ``PART_SCAN_CHAINS`` chains, ``scan_out`` tied low in the RTL
 
-The partition sees tones and load beats in the order the top took them. It holds at most
+The partition takes a tone or load beat from the third edge that samples ``core_rst_n`` high. It
+sees tones and load beats in the order the top took them. It holds at most
 ``CH_CREDITS`` loads, and the top never sends a ninth. The top pipeline takes ``TOP_IN_DEPTH`` + c
 cycles to a partition in column c = p div 2 and ``TOP_OUT_DEPTH`` - c back, so PART_LATENCY =
 L - ``TOP_IN_DEPTH`` - ``TOP_OUT_DEPTH``.
@@ -732,8 +738,10 @@ the order is free and what stays defined.
        datapath and the tone port waits for tone_first.
    * - A ring access during a core reset
      - The frame leaves refused (status 2), or done if the core had acknowledged before the reset.
-       When the reset ends the registers hold their reset values in both cases, and no request
-       from before the reset takes effect after it. A frame whose node has not yet seen the reset
+       Registers written before the reset hold their reset values when it ends. A frame that
+       reaches its node after the node has seen the reset end is served as usual, even if it was
+       sent before the reset, so a broadcast can leave with only some partitions written. The host
+       rewrites every setting after a core reset. A frame whose node has not yet seen the reset
        end, at most three ring cycles after it, is still refused. The host repeats refused frames.
    * - A ring reset while a frame is in the ring
      - The frame is lost and does not leave. A write in it may or may not have taken effect, and the

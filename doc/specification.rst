@@ -63,7 +63,10 @@ symbols a second.
 
 N is the parameter ``MAC_COLUMNS`` of ``eq_partition``. The RTL takes 2 or 4, because a task puts
 the four tones of a quad on the lanes and five lanes would leave one idle. N = 2 gives
-8 x 1474.56 MHz / 210 = 56 M tones/s, which carries a 60 MHz carrier (162 blocks, 54.4 M tones/s).
+8 x 1474.56 MHz / 210 = 56 M tones/s, which carries a 60 MHz carrier (162 blocks, 54.4 M tones/s)
+without erasures only when its tones are spread over the symbol, each partition's blocks about 2,600
+cycles apart (52,663 cycles for 20.25 blocks), because a partition then needs about 2,350 cycles a
+block, more than the 1,536-cycle block period of the full tone rate.
 N = 3 would give 84 M tones/s, too little for 100 MHz. The design is therefore built at N = 4.
 
 The symbol boundary is the tightest point of the schedule. Because 273 mod 8 = 1, partition 0
@@ -666,7 +669,7 @@ at core speed on whole words of all zeros and all ones:
 
 The 256x128 macros take 256 words and the 64x256 macros 64. A mismatch sets the macro's sticky fail
 bit. Done rises when the march has finished. The next start clears done and fail, and a core reset
-clears neither, so the TAP can never read a false pass. A completed march leaves zero in every
+clears neither, so after a start the TAP can never read a false pass. A completed march leaves zero in every
 word, so the host reloads the channels after BIST.
 
 Floorplan
