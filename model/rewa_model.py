@@ -307,8 +307,13 @@ class _Simulation:
 
             if kind == "load":
                 number, half, data = payload
-                if half == 0:
-                    if open_load is not None or number >= TONES_PER_BLOCK * carrier:
+                if number >= TONES_PER_BLOCK * carrier_register:
+                    # A half 1 dropped for range closes the load it was meant for.
+                    self.count(None, "CH_ERRORS", cycle)
+                    if half == 1 and open_load is not None and open_load[0] == number:
+                        open_load = None
+                elif half == 0:
+                    if open_load is not None:
                         self.count(None, "CH_ERRORS", cycle)
                     else:
                         open_load = (number, data)
@@ -361,7 +366,7 @@ class _Simulation:
             context.tones.append(tone)
             context.next_index = tone.index + 1
             tone.context = context
-            self.sequencers[p].arrive(cycle, context.key, tone.index)
+            self.sequencers[p].arrive(cycle, context.key, tone.index, tone.local_block)
 
     def mark_outputs(self):
         latency = self.model.latency

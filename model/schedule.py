@@ -50,8 +50,10 @@ def block_cycles(mac_columns=PLAN_COLUMNS, extra=0):
 class Block:
     """One block instance in a partition and the times of its tasks."""
 
-    def __init__(self, key):
+    def __init__(self, key, group=None, serial=0):
         self.key = key
+        self.group = group
+        self.serial = serial
         self.arrivals = [None] * TONES_PER_BLOCK
         self.p1_start = [None] * QUADS_PER_BLOCK
         self.p1_end = [None] * QUADS_PER_BLOCK
@@ -71,9 +73,21 @@ class Block:
         """Cycle at which the LLRs of tone index exist, or None."""
         return self.p2_end[index // 4]
 
+    def refined(self):
+        return self.r_end is not None
+
+    def read_out(self):
+        return all(end is not None for end in self.p2_end)
+
 
 class Sequencer:
     """Tasks P1 (per quad), R (per block) and P2 (per quad) run one at a time, oldest ready first.
+
+    Blocks of one group (a partition's local block) share channel words. While an older block of the
+    group is live, a younger block's P1 waits for the older one's R to end and its R waits for the older
+    one's last P2. A waiting task is passed over, and the oldest ready task that does not wait runs.
+    Tasks belong to one block instance, so a task of an aborted block is dropped and never runs on
+    another block.
 
     Events are fed with arrive(), abort() and reset() in any order and run() plays them in cycle order.
     Within one cycle a finishing task is handled before resets, aborts, arrivals and releases, and the
@@ -96,13 +110,13 @@ class Sequencer:
         heapq.heappush(self.events, (cycle, phase, self.order, payload))
         self.order += 1
 
-    def block(self, key):
+    def block(self, key, group=None):
         if key not in self.blocks:
-            self.blocks[key] = Block(key)
+            self.blocks[key] = Block(key, group, len(self.blocks))
         return self.blocks[key]
 
-    def arrive(self, cycle, key, index):
-        self.block(key)
+    def arrive(self, cycle, key, index, group=None):
+        self.block(key, group)
         self._push(cycle, self.ARRIVE, key, index)
         if self.release is not None:
             self._push(cycle + self.release, self.RELEASE, key, index)
@@ -157,11 +171,15 @@ class Sequencer:
                             block.aborted = cycle
 
             if running is None and cycle >= busy_until:
-                while queue:
-                    key, kind, quad = queue.popleft()
+                for task in list(queue):
+                    key, kind, quad = task
                     block = self.blocks[key]
                     if not block.live():
+                        queue.remove(task)
                         continue
+                    if self._waits(block, kind):
+                        continue
+                    queue.remove(task)
                     length = self.lengths[kind]
                     if kind == "P1":
                         block.p1_start[quad] = cycle
@@ -174,6 +192,18 @@ class Sequencer:
                     self._push(busy_until, self.END, generation, key, kind, quad)
                     break
         return self.blocks
+
+    def _waits(self, block, kind):
+        if block.group is None or kind == "P2":
+            return False
+        for older in self.blocks.values():
+            if older.group != block.group or older.serial >= block.serial or not older.live():
+                continue
+            if kind == "P1" and not older.refined():
+                return True
+            if kind == "R" and not older.read_out():
+                return True
+        return False
 
     def _finish(self, cycle, key, kind, quad, queue):
         block = self.blocks[key]
@@ -217,7 +247,7 @@ def worst_latency(blocks, mac_columns, symbols=4, spacing=TONE_SPACING, extra=0)
     """Worst tone latency inside any partition, arrival to LLRs ready, with no release deadline."""
     sequencers = [Sequencer(mac_columns, extra=extra) for _ in range(PARTITIONS)]
     for cycle, partition, key, index in carrier_arrivals(blocks, symbols, spacing):
-        sequencers[partition].arrive(cycle, key, index)
+        sequencers[partition].arrive(cycle, key, index, key[1])
 
     worst = 0
     for sequencer in sequencers:
@@ -236,7 +266,7 @@ def channel_overlap(blocks, mac_columns, symbols=3):
     """
     sequencers = [Sequencer(mac_columns) for _ in range(PARTITIONS)]
     for cycle, partition, key, index in carrier_arrivals(blocks, symbols):
-        sequencers[partition].arrive(cycle, key, index)
+        sequencers[partition].arrive(cycle, key, index, key[1])
 
     gap = None
     for sequencer in sequencers:

@@ -340,6 +340,66 @@ def test_settings_captured_at_first_tone():
     assert rewa.trace()[12].context.settings["LLR_SCALE"] == 0x0010
 
 
+def test_block_waits_for_older_block_of_its_local_block():
+    # B starts 208 cycles after A in the same partition. With the same local block, B's pass one
+    # waits for A's write-back and B's refinement for A's last pass-two read.
+    for group_b, waits in ((0, True), (1, False)):
+        sequencer = model.schedule.Sequencer()
+        for index in range(12):
+            sequencer.arrive(16 * index, "A", index, 0)
+            sequencer.arrive(208 + 16 * index, "B", index, group_b)
+        blocks = sequencer.run()
+        a, b = blocks["A"], blocks["B"]
+        assert all(end is not None for end in a.p2_end + b.p2_end)
+        if waits:
+            assert min(b.p1_start) >= a.r_end and b.r_start >= max(a.p2_end), (a.r_end, b.p1_start)
+        else:
+            assert b.p1_start[0] < a.r_end, (a.r_end, b.p1_start)
+
+
+def test_restarted_block_reads_refined_channel():
+    carrier = Carrier(24, 26)
+    rewa = new_model(24)
+    start = carrier.load_all(rewa, 0) + 100
+    data = [pack_tone([(300 * n, -200 * n)] * 4) for n in range(13)]
+    for n in range(13):
+        rewa.tone(start + 16 * n, n == 0, data[n])
+    restart = start + 16 * 13
+    carrier.symbol(rewa, restart)
+    tones = rewa.trace()
+    assert not rewa.warnings()
+    assert [t.channel for t in tones[13:25]] == [t.refined for t in tones[:12]]
+    assert not any(o.erasure for o in rewa.outputs()[:12])
+
+
+def test_aborted_block_drops_its_tasks():
+    # A's tasks wait behind B's pass one. A is aborted before its refinement starts, so R and P2 of
+    # A never run, and C, which shares A's local block, no longer waits for A.
+    sequencer = model.schedule.Sequencer()
+    for index in range(12):
+        sequencer.arrive(16 * index, "B", index, 1)
+        sequencer.arrive(8 + 16 * index, "A", index, 0)
+    sequencer.abort(700, "A")
+    for index in range(12):
+        sequencer.arrive(900 + 16 * index, "C", index, 0)
+    blocks = sequencer.run()
+    a, b, c = blocks["A"], blocks["B"], blocks["C"]
+    assert a.p1_start[2] is None and a.r_start is None and all(start is None for start in a.p2_start)
+    assert c.p1_start[0] == b.r_end and all(start is not None for start in c.p2_start)
+
+
+def test_half_one_out_of_range_closes_load():
+    carrier = Carrier(40, 27)
+    rewa = new_model(40)
+    word = pack_channel_half(carrier.channels[0], 0)
+    rewa.load(10, 400, 0, word)
+    rewa.set_carrier_blocks(30, cycle=20)
+    rewa.load(30, 400, 1, word)
+    rewa.load(40, 10, 0, pack_channel_half(carrier.channels[10], 0))
+    rewa.load(41, 10, 1, pack_channel_half(carrier.channels[10], 1))
+    assert rewa.counters()["top"]["CH_ERRORS"] == 1
+
+
 def main():
     failures = 0
     for name, function in sorted(globals().items()):
