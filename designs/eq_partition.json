@@ -75,7 +75,11 @@
       "+test=mbist",
       "+test=errors",
       "+test=settings",
-      "+test=reset_access"
+      "+test=reset_access",
+      "+test=holds",
+      "+test=restarts",
+      "+test=overload",
+      "+test=port_ring"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,7 +78,11 @@
       "+test=errors",
       "+test=settings",
       "+test=reset_access",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=holds",
+      "+test=restarts",
+      "+test=overload",
+      "+test=port_ring"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,6 +20,7 @@ module rewa_tb;
   localparam logic [7:0] KIND_ACTION = 8'h05;
   localparam logic [7:0] KIND_CHECK = 8'h06;
   localparam logic [7:0] KIND_TRAIN = 8'h07;
+  localparam logic [7:0] KIND_READY = 8'h08;
   localparam logic [7:0] KIND_END = 8'hFF;
 
   localparam logic [7:0] ACTION_RING_SCRIPT = 8'h01;
@@ -187,6 +188,7 @@ module rewa_tb;
   logic ready_seen = 1'b0;
   bit output_check = 1'b0;
   bit ready_must_stay_high = 1'b0;
+  bit ready_required = 1'b0;
 
   always @(negedge core_clk) begin
     ready_seen = ch_ready;
@@ -197,6 +199,11 @@ module rewa_tb;
       if (ready_must_stay_high && ch_ready !== 1'b1) begin
         fail("ch_ready fell although no test is running and no reset is applied");
         ready_must_stay_high = 1'b0;
+      end
+      if (ready_required && ch_ready !== 1'b1) begin
+        fail($sformatf("ch_ready low at stream cycle %0d, by which every held load must have been written",
+                       stream_cycle()));
+        ready_required = 1'b0;
       end
       check_output();
     end
@@ -218,6 +225,7 @@ module rewa_tb;
   real first_output_time = 0.0;
   real last_output_time = 0.0;
   int window_outputs = 0;
+  logic [31:0] erased_block = '1;
 
   function automatic int stream_cycle();
     return sync_wait ? sync_stream_cycle : cycle - offset;
@@ -226,6 +234,39 @@ module rewa_tb;
   function automatic string describe_expected(int index);
     return $sformatf("tone %0d of symbol %0d (entered at stream cycle %0d)",
                      expected[index][239:224], expected[index][247:240], expected[index][223:192]);
+  endfunction
+
+  // Flag bit 2 of an expected word accepts an erasure in place of the LLRs, but once a tone of a
+  // block has left as an erasure the later ones of that block must too. Bit 3 leaves llr_data
+  // unchecked, where the values are not defined.
+  function automatic bit data_matches(int index);
+    logic [31:0] block;
+    bit erasure;
+
+    if (expected[index][251]) begin
+      return 1'b1;
+    end
+    if (!expected[index][250]) begin
+      return llr_data === expected[index][191:0];
+    end
+    block = {8'd0, expected[index][247:240], 16'(expected[index][239:224] / TONES_PER_BLOCK)};
+    erasure = llr_data === '0;
+    if (erasure) begin
+      erased_block = block;
+      return 1'b1;
+    end
+    if (block == erased_block) begin
+      fail($sformatf("%s left with LLRs after an earlier tone of its block left as an erasure",
+                     describe_expected(index)));
+    end
+    return llr_data === expected[index][191:0];
+  endfunction
+
+  function automatic string expected_note(int index);
+    if (expected[index][251]) begin
+      return " (data not checked)";
+    end
+    return expected[index][250] ? " or an erasure" : "";
   endfunction
 
   function automatic void check_output();
@@ -259,10 +300,10 @@ module rewa_tb;
                          now, llr_first, llr_data));
         end
       end else begin
-        if (llr_first !== expected[expected_index][248] || llr_data !== expected[expected_index][191:0]) begin
-          fail($sformatf("LLR mismatch at stream cycle %0d for %s: expected first %b data %h, seen first %b data %h",
+        if (llr_first !== expected[expected_index][248] || !data_matches(expected_index)) begin
+          fail($sformatf("LLR mismatch at stream cycle %0d for %s: expected first %b data %h%s, seen first %b data %h",
                          now, describe_expected(expected_index), expected[expected_index][248],
-                         expected[expected_index][191:0], llr_first, llr_data));
+                         expected[expected_index][191:0], expected_note(expected_index), llr_first, llr_data));
         end
         latency = now - int'(expected[expected_index][223:192]);
         if (latency != LATENCY) begin
@@ -462,6 +503,9 @@ module rewa_tb;
                              stimulus[stim_index][239:224], name, now));
             end
           end
+          KIND_READY: begin
+            ready_required = stimulus[stim_index][240];
+          end
           KIND_END: begin
             finished = 1'b1;
           end
@@ -503,6 +547,8 @@ module rewa_tb;
     tone_valid = 1'b0;
     tone_first = 1'b0;
     ch_valid = 1'b0;
+    ready_required = 1'b0;
+    erased_block = '1;
     @(negedge core_clk);
     if (expected_index != expected_count) begin
       fail($sformatf("stream %s ended with %0d of %0d expected LLR words checked", name, expected_index, expected_count));
@@ -973,6 +1019,78 @@ module rewa_tb;
     run_script(9);
   endtask
 
+  task automatic run_holds();
+    power_on();
+    run_script(0);
+    play("holds");
+    run_script(1);
+    play("holds_busy");
+    run_script(2);
+    play("holds_renewed");
+    run_script(3);
+  endtask
+
+  task automatic run_restarts();
+    power_on();
+    run_script(0);
+    play("restarts");
+    run_script(1);
+  endtask
+
+  task automatic run_overload();
+    power_on();
+    run_script(0);
+    play("overload_slots");
+    run_script(1);
+    play("overload_release");
+    run_script(2);
+  endtask
+
+  // A write of CARRIER_BLOCKS meets a short core reset that starts 20 to 24 core cycles after the
+  // header enters the ring. Either the frame is refused and the register keeps its reset value, or
+  // it is done and the register holds the reset value or the written one.
+  localparam int WRITE_RESET_TRIALS = 10;
+  localparam int WRITE_RESET_CYCLES = 17;
+
+  task automatic run_write_across_reset();
+    logic [1:0] status;
+    logic [15:0] unused;
+    logic [15:0] value;
+    logic [15:0] readback;
+    int delay;
+
+    for (int trial = 0; trial < WRITE_RESET_TRIALS; trial++) begin
+      delay = 20 + trial % 5;
+      value = 16'(25 + trial);
+      fork
+        u_ring.access(u_ring.WRITE, 4'd0, 8'h02, value, status, unused);
+        begin
+          @(posedge ring_in_valid);
+          repeat (delay) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (WRITE_RESET_CYCLES) @(posedge core_clk);
+          release_core_reset();
+        end
+      join
+      u_ring.read_register(4'd0, 8'h02, readback);
+      if (!((status === u_ring.REFUSED && readback === 16'd273)
+            || (status === u_ring.DONE && (readback === 16'd273 || readback === value)))) begin
+        fail($sformatf("write of %0d to CARRIER_BLOCKS with a core reset %0d cycles after its header returned status %0d, and CARRIER_BLOCKS then reads %0d",
+                       value, delay, status, readback));
+      end
+      repeat (trial % 3) @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic run_port_ring();
+    power_on();
+    run_script(0);
+    play("port_ring");
+    run_script(3);
+    run_write_across_reset();
+  endtask
+
   // The project's own macro fault test compiles the bench with a faulty macro model.
   task automatic run_mbist_fault();
     logic [79:0] status;
@@ -1024,6 +1142,10 @@ module rewa_tb;
       "settings": run_settings();
       "reset_access": run_reset_access();
       "saturation": run_saturation();
+      "holds": run_holds();
+      "restarts": run_restarts();
+      "overload": run_overload();
+      "port_ring": run_port_ring();
       "mbist_fault": run_mbist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
