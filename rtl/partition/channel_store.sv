@@ -1,6 +1,6 @@
 // Six 256x128 channel macros as two banks of three slices. The sequencer's lane reads and the
-// refine unit's write-back come at fixed steps and always win; loads and hold moves take the
-// other cycles. Every access is registered beside the macros, and so is the read word.
+// refine unit's write-back come at fixed steps and always win, and load writes take the other
+// cycles. Every access is registered beside the macros, and so is the read word.
 
 module channel_store (
   input  logic         clock,
@@ -23,10 +23,6 @@ module channel_store (
   input  logic [7:0]   load_address,
   input  logic [383:0] load_data,
   output logic         load_accept,
-  input  logic         move_request,
-  input  logic         move_bank,
-  input  logic [7:0]   move_address,
-  output logic         move_accept,
   // read word
   output logic [383:0] channel_word,
   // memory test
@@ -47,7 +43,6 @@ module channel_store (
 
   always_comb begin
     load_accept = 1'b0;
-    move_accept = 1'b0;
     access = 1'b1;
     access_write = 1'b0;
     access_bank = sequencer_bank;
@@ -65,10 +60,6 @@ module channel_store (
       access_write = 1'b1;
       access_bank = load_bank;
       access_address = load_address;
-    end else if (move_request) begin
-      move_accept = 1'b1;
-      access_bank = move_bank;
-      access_address = move_address;
     end else begin
       access = 1'b0;
     end

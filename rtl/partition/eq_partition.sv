@@ -260,6 +260,7 @@ module eq_partition
   logic              llr_written;
   logic [2:0]        event_slot;
   logic [3:0]        event_tone;
+  logic              loads_waiting;
 
   tone_sequencer #(.MAC_COLUMNS(MAC_COLUMNS)) u_sequencer (
     .clock           (core_clk),
@@ -269,6 +270,7 @@ module eq_partition
     .quad_ready_quad (quad_ready_quad),
     .slot_blocks     (slot_blocks),
     .slot_aborted    (slot_aborted),
+    .loads_waiting   (loads_waiting),
     .instruction     (instruction),
     .channel_request (sequencer_channel_request),
     .channel_bank    (sequencer_channel_bank),
@@ -354,10 +356,6 @@ module eq_partition
   logic [7:0]   load_address;
   logic [383:0] load_data;
   logic         load_accept;
-  logic         move_request;
-  logic         move_bank;
-  logic [7:0]   move_address;
-  logic         move_accept;
 
   load_buffer u_loads (
     .clock           (core_clk),
@@ -383,11 +381,7 @@ module eq_partition
     .write_address   (load_address),
     .write_data      (load_data),
     .write_accept    (load_accept),
-    .move_request    (move_request),
-    .move_bank       (move_bank),
-    .move_address    (move_address),
-    .move_accept     (move_accept),
-    .channel_word    (channel_word),
+    .loads_waiting   (loads_waiting),
     .ch_credit       (ch_credit),
     .held_load_event (held_load_event)
   );
@@ -411,10 +405,6 @@ module eq_partition
     .load_address      (load_address),
     .load_data         (load_data),
     .load_accept       (load_accept),
-    .move_request      (move_request),
-    .move_bank         (move_bank),
-    .move_address      (move_address),
-    .move_accept       (move_accept),
     .channel_word      (channel_word),
     .bist_active       (bist_active),
     .bist_enable       (bist_channel_enable),

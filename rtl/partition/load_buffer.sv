@@ -1,9 +1,10 @@
-// Channel loads on their way into the channel store. The two halves of a load are joined and
-// queued, and each load is written to its channel word in a cycle that the sequencer leaves free.
-// A load for a tone that has arrived but whose pass-two read has not happened is held: it is
-// parked in a spare word of its bank (216 + entry) and moved to its channel word once the read
-// has passed or the block has ended, so pass two always uses the refined channel. The credit of
-// a load returns when it reaches its channel word or is replaced by a newer load of its tone.
+// Channel loads on their way into the channel store. Each joined load takes one of eight entries,
+// one per channel credit, and is held there while any block slot whose tone arrived before it (or
+// in the same cycle) still has to read that tone for pass two. The slots are recorded per entry
+// when the load joins and drop out at their pass-two read, abort or reuse, so a later instance of
+// the tone never extends a hold. Loads that are not held are written in the cycles that the
+// sequencer and the refine unit leave free, older loads of a word first, and one that has waited
+// three cycles holds back the start of the next task so that it lands before any later read.
 
 module load_buffer (
   input  logic         clock,
@@ -32,33 +33,28 @@ module load_buffer (
   output logic [7:0]   write_address,
   output logic [383:0] write_data,
   input  logic         write_accept,
-  output logic         move_request,
-  output logic         move_bank,
-  output logic [7:0]   move_address,
-  input  logic         move_accept,
-  input  logic [383:0] channel_word,
+  // sequencer
+  output logic         loads_waiting,
   // events
   output logic         ch_credit,
   output logic         held_load_event
 );
 
-  // One entry per channel credit, so the queue can never overflow whatever the stores do
-  localparam int QUEUE_DEPTH = 8;
-  localparam int HOLD_ENTRIES = 8;
-  localparam logic [7:0] HOLD_BASE = 8'd216;
+  localparam int ENTRIES = 8;
+  localparam int SLOTS = 5;
 
   // Tone state per slot
-  logic [15:0] arrived [5];
-  logic [15:0] read_done [5];
+  logic [15:0] arrived [SLOTS];
+  logic [15:0] read_done [SLOTS];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      for (int s = 0; s < 5; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         arrived[s] <= '0;
         read_done[s] <= '0;
       end
     end else begin
-      for (int s = 0; s < 5; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (allocate && allocate_slot == 3'(s)) begin
           arrived[s] <= '0;
           read_done[s] <= '0;
@@ -73,19 +69,18 @@ module load_buffer (
     end
   end
 
-  function automatic logic must_hold(input logic [5:0] block, input logic [3:0] index,
-                                     input logic [47:0] blocks, input logic [7:0] valid,
-                                     input logic [7:0] aborted, input logic [15:0] tone_arrived [5],
-                                     input logic [15:0] tone_read [5]);
-    logic hold;
-    hold = 1'b0;
-    for (int s = 0; s < 5; s++) begin
-      if (valid[s] && !aborted[s] && blocks[6*s +: 6] == block
-          && tone_arrived[s][index] && !tone_read[s][index]) begin
-        hold = 1'b1;
-      end
+  // Slots whose hold on a tone ends in this cycle
+  function automatic logic [SLOTS-1:0] hold_end(input logic [3:0] index, input logic [7:0] valid,
+                                                input logic [7:0] aborted, input logic reuse,
+                                                input logic [2:0] reuse_slot, input logic read,
+                                                input logic [2:0] read_slot,
+                                                input logic [3:0] read_tone);
+    logic [SLOTS-1:0] ended;
+    for (int s = 0; s < SLOTS; s++) begin
+      ended[s] = !valid[s] || aborted[s] || (reuse && reuse_slot == 3'(s))
+                 || (read && read_slot == 3'(s) && read_tone == index);
     end
-    return hold;
+    return ended;
   endfunction
 
   // Joining the halves
@@ -114,233 +109,233 @@ module load_buffer (
     end
   end
 
-  // Queue of whole loads
-  typedef struct packed {
-    logic [5:0]   block;
-    logic [3:0]   index;
-    logic [383:0] data;
-  } load_t;
+  // Entries
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_settled;
+  logic [ENTRIES-1:0] entry_newest;
+  logic [ENTRIES-1:0] entry_earlier [ENTRIES];
+  logic [SLOTS-1:0]   entry_waits [ENTRIES];
+  logic [1:0]         entry_age [ENTRIES];
+  logic [5:0]         entry_block [ENTRIES];
+  logic [3:0]         entry_index [ENTRIES];
+  logic [7:0]         entry_address [ENTRIES];
+  logic [383:0]       entry_data [ENTRIES];
 
-  load_t      queue [QUEUE_DEPTH];
-  logic [3:0] queue_count;
-  load_t      head;
-  logic       head_held;
-  logic       push_load;
-  logic       push_move;
-  load_t      pushed;
-  logic       pop;
-
-  assign head = queue[0];
-  assign head_held = must_hold(head.block, head.index, slot_blocks, slot_valid, slot_aborted,
-                               arrived, read_done);
-
-  // Hold table
-  logic       hold_valid [HOLD_ENTRIES];
-  logic [5:0] hold_block [HOLD_ENTRIES];
-  logic [3:0] hold_index [HOLD_ENTRIES];
-  logic [2:0] hold_target;
-  logic       hold_match;
-  logic [2:0] free_entry;
-  logic       free_found;
-  logic [2:0] release_entry;
-  logic       release_found;
-  logic       entry_held [HOLD_ENTRIES];
-
-  // Hold check of every entry, registered
-  always_ff @(posedge clock) begin
-    for (int h = 0; h < HOLD_ENTRIES; h++) begin
-      entry_held[h] <= must_hold(hold_block[h], hold_index[h], slot_blocks, slot_valid,
-                                 slot_aborted, arrived, read_done);
-    end
-  end
+  logic [ENTRIES-1:0] same_word;
+  logic [2:0]         free_entry;
 
   always_comb begin
-    hold_match = 1'b0;
-    hold_target = '0;
-    free_found = 1'b0;
     free_entry = '0;
-    release_found = 1'b0;
-    release_entry = '0;
-    for (int h = HOLD_ENTRIES - 1; h >= 0; h--) begin
-      if (hold_valid[h] && hold_block[h] == head.block && hold_index[h] == head.index) begin
-        hold_match = 1'b1;
-        hold_target = 3'(h);
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      same_word[e] = entry_valid[e] && entry_block[e] == beat_block && entry_index[e] == beat_index;
+      if (!entry_valid[e]) begin
+        free_entry = 3'(e);
       end
-      if (!hold_valid[h]) begin
-        free_found = 1'b1;
-        free_entry = 3'(h);
-      end
-      if (hold_valid[h] && !entry_held[h]) begin
-        release_found = 1'b1;
-        release_entry = 3'(h);
-      end
-    end
-    if (!hold_match) begin
-      hold_target = free_entry;
     end
   end
 
-  // Head write: to the channel word, or to the hold word of its entry. The choice is registered
-  // a cycle after a load reaches the head, which keeps the hold check out of the store's port
-  // choice; loads come at most every second cycle, so the extra cycle costs no throughput.
-  logic [2:0] credits_due;
-  logic       decided;
-  logic       decided_held;
-  logic       decided_match;
-  logic [2:0] decided_target;
-  logic [7:0] decided_address;
+  // The hold of a joined load is found in the next cycle from the registered tone state, which
+  // then includes a tone of the same cycle, and whether it replaces the previous load of its word
+  // a cycle later. Loads join at most every second cycle, so each step holds one load at a time.
+  logic               check_pending;
+  logic [2:0]         check_entry;
+  logic [5:0]         check_block;
+  logic [3:0]         check_index;
+  logic [ENTRIES-1:0] check_previous;
+  logic [SLOTS-1:0]   check_waits;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      decided <= 1'b0;
+      check_pending <= 1'b0;
     end else begin
-      decided <= queue_count != '0 && !pop && (!head_held || hold_match || free_found);
+      check_pending <= join_load;
     end
   end
 
   always_ff @(posedge clock) begin
-    decided_held <= head_held;
-    decided_match <= hold_match;
-    decided_target <= hold_target;
-    decided_address <= head_held ? HOLD_BASE + 8'(hold_target)
-                                 : 8'(head.block[5:1]) * 8'd12 + 8'(head.index);
-  end
-
-  assign write_request = decided;
-  assign write_bank = head.block[0];
-  assign write_address = decided_address;
-  assign write_data = head.data;
-  assign pop = write_request && write_accept;
-
-  // Moves from the hold area, started only with an empty queue so that the word finds a place.
-  // The release check is registered twice, per entry and then as a choice, to keep it out of
-  // the store's port choice. It is not taken within two cycles of a pop or a move that changed
-  // the hold table, so a registered choice never names an entry freed or refilled since.
-  logic       move_busy;
-  logic [2:0] move_entry;
-  logic [2:0] move_wait;
-  logic       table_changed;
-  logic       release_ready;
-  logic [2:0] release_ready_entry;
-  logic       release_ready_bank;
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      table_changed <= 1'b0;
-      release_ready <= 1'b0;
-    end else begin
-      table_changed <= pop || push_move;
-      release_ready <= release_found && !pop && !push_move && !table_changed;
+    if (join_load) begin
+      check_entry <= free_entry;
+      check_block <= beat_block;
+      check_index <= beat_index;
+      check_previous <= same_word & entry_newest;
     end
   end
-
-  always_ff @(posedge clock) begin
-    release_ready_entry <= release_entry;
-    release_ready_bank <= hold_block[release_entry][0];
-  end
-
-  assign move_request = !move_busy && queue_count == '0 && release_ready;
-  assign move_bank = release_ready_bank;
-  assign move_address = HOLD_BASE + 8'(release_ready_entry);
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      move_busy <= 1'b0;
-      move_wait <= '0;
-      move_entry <= '0;
-    end else if (move_request && move_accept) begin
-      move_busy <= 1'b1;
-      move_wait <= 3'd3;
-      move_entry <= release_ready_entry;
-    end else if (move_busy) begin
-      move_wait <= move_wait - 3'd1;
-      if (move_wait == 3'd1) begin
-        move_busy <= 1'b0;
-      end
-    end
-  end
-
-  assign push_move = move_busy && move_wait == 3'd1;
-  assign push_load = join_load;
 
   always_comb begin
-    if (push_move) begin
-      pushed = '{block: hold_block[move_entry], index: hold_index[move_entry], data: channel_word};
-    end else begin
-      pushed = '{block: beat_block, index: beat_index, data: {beat_data, open_data}};
+    check_waits = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      check_waits[s] = slot_valid[s] && !slot_aborted[s] && slot_blocks[6*s +: 6] == check_block
+                       && arrived[s][check_index] && !read_done[s][check_index];
     end
+    check_waits &= ~hold_end(check_index, slot_valid, slot_aborted, allocate, allocate_slot,
+                             pass_two_read, pass_two_slot, pass_two_tone);
   end
 
-  // A load and a moved word can arrive in the same cycle; the queue then takes both.
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count + 4'(push_load) + 4'(push_move) - 4'(pop);
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (pop) begin
-      for (int q = 0; q < QUEUE_DEPTH - 1; q++) begin
-        queue[q] <= queue[q+1];
-      end
-    end
-    if (push_move && push_load) begin
-      queue[3'(queue_count - 4'(pop))] <= pushed;
-      queue[3'(queue_count - 4'(pop) + 4'd1)] <= '{block: beat_block, index: beat_index,
-                                                   data: {beat_data, open_data}};
-    end else if (push_move || push_load) begin
-      queue[3'(queue_count - 4'(pop))] <= pushed;
-    end
-  end
+  logic               resolve_pending;
+  logic [2:0]         resolve_entry;
+  logic [ENTRIES-1:0] resolve_previous;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      for (int h = 0; h < HOLD_ENTRIES; h++) begin
-        hold_valid[h] <= 1'b0;
-      end
+      resolve_pending <= 1'b0;
+      held_load_event <= 1'b0;
     end else begin
-      if (push_move) begin
-        hold_valid[move_entry] <= 1'b0;
+      resolve_pending <= check_pending;
+      held_load_event <= check_pending && check_waits != '0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (check_pending) begin
+      resolve_entry <= check_entry;
+      resolve_previous <= check_previous;
+    end
+  end
+
+  // The previous load of the word is replaced when the new one waits for exactly the same slots.
+  // A slot that only the new one waits for took its tone between the two, so it needs the older.
+  logic               write_pending;
+  logic [2:0]         write_entry;
+  logic [ENTRIES-1:0] requested;
+  logic [SLOTS-1:0]   previous_waits;
+  logic               replace;
+
+  assign requested = write_pending ? ENTRIES'(1) << write_entry : '0;
+
+  always_comb begin
+    previous_waits = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (resolve_previous[e]) begin
+        previous_waits |= entry_waits[e];
       end
-      if (pop && decided_held) begin
-        hold_valid[decided_target] <= 1'b1;
-      end else if (pop && decided_match) begin
-        hold_valid[decided_target] <= 1'b0;
+    end
+  end
+
+  assign replace = resolve_pending && (resolve_previous & entry_valid & ~requested) != '0
+                   && previous_waits == entry_waits[resolve_entry];
+
+  // Entry state
+  logic pop;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+      entry_settled <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (pop && write_entry == 3'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (replace && resolve_previous[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (check_pending && check_entry == 3'(e)) begin
+          entry_settled[e] <= 1'b1;
+        end
+        if (join_load && free_entry == 3'(e)) begin
+          entry_valid[e] <= 1'b1;
+          entry_settled[e] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (pop && decided_held) begin
-      hold_block[decided_target] <= head.block;
-      hold_index[decided_target] <= head.index;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_waits[e] <= entry_waits[e] & ~hold_end(entry_index[e], slot_valid, slot_aborted,
+                                                   allocate, allocate_slot, pass_two_read,
+                                                   pass_two_slot, pass_two_tone);
+      if (entry_age[e] != 2'd3) begin
+        entry_age[e] <= entry_age[e] + 2'd1;
+      end
+      if (check_pending && check_entry == 3'(e)) begin
+        entry_waits[e] <= check_waits;
+      end
+      if (join_load && same_word[e]) begin
+        entry_newest[e] <= 1'b0;
+      end
+      if (join_load) begin
+        entry_earlier[e][free_entry] <= 1'b0;
+      end
+      if (join_load && free_entry == 3'(e)) begin
+        entry_newest[e] <= 1'b1;
+        entry_earlier[e] <= same_word;
+        entry_age[e] <= '0;
+        entry_block[e] <= beat_block;
+        entry_index[e] <= beat_index;
+        entry_address[e] <= 8'(beat_block[5:1]) * 8'd12 + 8'(beat_index);
+        entry_data[e] <= {beat_data, open_data};
+      end
+    end
+  end
+
+  // Write choice, registered. Loads that have waited three cycles go first, and a load waits for
+  // every older entry of its word. The requested entry stays until the store takes it.
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] overdue;
+  logic [ENTRIES-1:0] due;
+  logic [2:0]         next_entry;
+  logic               next_found;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      due[e] = entry_valid[e] && entry_settled[e] && entry_waits[e] == '0;
+      overdue[e] = due[e] && entry_age[e] == 2'd3;
+      ready[e] = due[e] && (entry_earlier[e] & entry_valid) == '0 && !requested[e]
+                 && !(resolve_pending && resolve_previous[e]);
+    end
+    next_found = ready != '0;
+    next_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (ready[e]) begin
+        next_entry = 3'(e);
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (ready[e] && overdue[e]) begin
+        next_entry = 3'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      write_pending <= 1'b0;
+      write_entry <= '0;
+    end else if (!write_pending || pop) begin
+      write_pending <= next_found;
+      write_entry <= next_entry;
+    end
+  end
+
+  assign write_request = write_pending;
+  assign write_bank = entry_block[write_entry][0];
+  assign write_address = entry_address[write_entry];
+  assign write_data = entry_data[write_entry];
+  assign pop = write_pending && write_accept;
+
+  // Task starts wait while an overdue load is not yet written
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      loads_waiting <= 1'b0;
+    end else begin
+      loads_waiting <= (overdue & ~(pop ? requested : '0)) != '0;
     end
   end
 
   // Credits: one pulse a cycle
-  logic [2:0] credits_now;
+  logic [3:0] credits_due;
+  logic [1:0] credits_now;
 
-  always_comb begin
-    credits_now = 3'(beat_valid && open_valid && !join_load);
-    if (pop && !decided_held) begin
-      credits_now += 3'd1;
-    end
-    if (pop && decided_match) begin
-      credits_now += 3'd1;
-    end
-  end
+  assign credits_now = 2'(beat_valid && open_valid && !join_load) + 2'(pop) + 2'(replace);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       credits_due <= '0;
       ch_credit <= 1'b0;
-      held_load_event <= 1'b0;
     end else begin
       ch_credit <= credits_due != '0 || credits_now != '0;
-      credits_due <= credits_due + credits_now - 3'(credits_due != '0 || credits_now != '0);
-      held_load_event <= pop && decided_held;
+      credits_due <= credits_due + 4'(credits_now) - 4'(credits_due != '0 || credits_now != '0);
     end
   end
 

@@ -18,6 +18,8 @@ module tone_sequencer
   // block context
   input  logic [47:0]       slot_blocks,
   input  logic [7:0]        slot_aborted,
+  // channel loads
+  input  logic              loads_waiting,
   // lane 0 instruction
   output lane_instruction_t instruction,
   // store accesses
@@ -134,7 +136,9 @@ module tone_sequencer
   assign task_end = last_step && (current.kind == TASK_REFINE
                                   || (turn == 2'(TURNS - 1)
                                       && (current.kind == TASK_PASS_ONE || current.quad == 2'd2)));
-  assign pop = queue_count != '0 && (!running || task_end);
+  // A task does not start while a load that is not held waits for the channel store, because the
+  // task's first channel read may be for that load's word.
+  assign pop = queue_count != '0 && (!running || task_end) && !loads_waiting;
 
   // Step counters of the inversion (k, j) and of the tail in groups of five, kept beside the
   // step so that the decode needs no division.
