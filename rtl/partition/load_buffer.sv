@@ -142,6 +142,7 @@ module load_buffer (
   logic [5:0]         check_block;
   logic [3:0]         check_index;
   logic [ENTRIES-1:0] check_previous;
+  logic [SLOTS-1:0]   check_found;
   logic [SLOTS-1:0]   check_waits;
 
   always_ff @(posedge clock) begin
@@ -162,13 +163,13 @@ module load_buffer (
   end
 
   always_comb begin
-    check_waits = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      check_waits[s] = slot_valid[s] && !slot_aborted[s] && slot_blocks[6*s +: 6] == check_block
+      check_found[s] = slot_valid[s] && !slot_aborted[s] && slot_blocks[6*s +: 6] == check_block
                        && arrived[s][check_index] && !read_done[s][check_index];
     end
-    check_waits &= ~hold_end(check_index, slot_valid, slot_aborted, allocate, allocate_slot,
-                             pass_two_read, pass_two_slot, pass_two_tone);
+    check_waits = check_found & ~hold_end(check_index, slot_valid, slot_aborted, allocate,
+                                          allocate_slot, pass_two_read, pass_two_slot,
+                                          pass_two_tone);
   end
 
   logic               resolve_pending;
@@ -181,7 +182,7 @@ module load_buffer (
       held_load_event <= 1'b0;
     end else begin
       resolve_pending <= check_pending;
-      held_load_event <= check_pending && check_waits != '0;
+      held_load_event <= check_pending && check_found != '0;
     end
   end
 
