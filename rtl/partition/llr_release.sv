@@ -1,8 +1,9 @@
-// Fixed-latency release. Every tone is stamped on arrival with the cycle in which its LLRs must
-// leave, so that llr_valid rises exactly PART_LATENCY cycles after the tone port register holds
-// the tone. Sixteen cycles before that, the tone is taken from the queue: if its pass two has
-// written its LLRs they are read from the vector store, else it leaves as an erasure and its
-// block is aborted.
+// Fixed-latency release. Every arriving tone is written into a delay line that shifts once every
+// 16 cycles, together with its cycle within those 16, so that it is taken exactly sixteen cycles
+// before its LLRs must leave. Tones are at least 16 cycles apart, so a stage never holds more than
+// one, and every tone in flight has its stage however many there are. At the take, a tone whose
+// pass two has written its LLRs is read from the vector store, else it leaves as an erasure and
+// its block is aborted.
 
 module llr_release #(
   parameter int PART_LATENCY = 2594,
@@ -36,151 +37,199 @@ module llr_release #(
   output logic [2:0]   abort_slot
 );
 
-  localparam int DEPTH = 48;
+  // Delay line size
+  // A tone is written one cycle after it arrives and compared one cycle before its take, which is
+  // PART_LATENCY - 1 - LEAD cycles after its arrival.
+  localparam int COMPARE_DELAY = PART_LATENCY - LEAD - 3;
+  localparam int STAGES = COMPARE_DELAY / 16 + 2;
+  localparam int SWITCH_PHASE = COMPARE_DELAY % 16;
+  localparam int FILL_BITS = $clog2(STAGES);
+  localparam logic [5:0] EMPTY = 6'd63;
 
-  // Cycle count; the output register adds one cycle and the port register one more.
-  logic [11:0] now;
+  if (SWITCH_PHASE == 0) begin : g_latency_check
+    $error("llr_release needs PART_LATENCY - LEAD - 3 to be no multiple of 16");
+  end
+
+  typedef struct packed {
+    logic [3:0] phase;
+    logic       first;
+    logic [5:0] address;
+  } entry_t;
+
+  // Cycle within the stage
+  logic [3:0] phase;
+  logic       shift;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      now <= '0;
+      phase <= '0;
     end else begin
-      now <= now + 12'd1;
+      phase <= phase + 4'd1;
     end
   end
 
-  // LLRs written, per slot and tone
-  logic [15:0] ready [8];
+  assign shift = phase == 4'd15;
+
+  // Arrival register
+  logic       arrival_valid;
+  logic       arrival_first;
+  logic [2:0] arrival_slot;
+  logic [3:0] arrival_tone;
+  entry_t     arrival;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      for (int s = 0; s < 8; s++) begin
-        ready[s] <= '0;
-      end
+      arrival_valid <= 1'b0;
     end else begin
-      for (int s = 0; s < 8; s++) begin
-        if (allocate && allocate_slot == 3'(s)) begin
-          ready[s] <= '0;
-        end else if (llr_written && llr_slot == 3'(s)) begin
-          ready[s][llr_tone] <= 1'b1;
+      arrival_valid <= tone_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    arrival_first <= tone_first;
+    arrival_slot <= tone_slot;
+    arrival_tone <= tone_index;
+  end
+
+  assign arrival = '{phase: phase, first: arrival_first,
+                     address: 6'(arrival_slot) * 6'd12 + 6'(arrival_tone)};
+
+  // Delay line
+  // A tone written in the shift cycle goes straight to stage 1, because stage 0 moves on then.
+  entry_t stage [STAGES];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || shift) begin
+      stage[0] <= '{phase: 4'd0, first: 1'b0, address: EMPTY};
+    end else if (arrival_valid) begin
+      stage[0] <= arrival;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (shift) begin
+      stage[1] <= arrival_valid ? arrival : stage[0];
+      for (int i = 2; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  // The later stages are not reset, so the compare waits until stage 0 of the reset has reached
+  // the stage it reads.
+  logic [FILL_BITS-1:0] fill;
+  logic                 armed;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      fill <= '0;
+      armed <= 1'b0;
+    end else begin
+      if (shift && fill != FILL_BITS'(STAGES - 2)) begin
+        fill <= fill + 1'b1;
+      end
+      if (fill == FILL_BITS'(STAGES - 2) && phase == 4'(SWITCH_PHASE - 1)) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  // Take compare
+  // The compare reads the next to last stage from SWITCH_PHASE to the shift and the last stage
+  // before. That stage is registered a cycle ahead, with its slot and tone decoded, so that the
+  // compare and the table lookups start from flops.
+  entry_t     upcoming;
+  entry_t     candidate;
+  logic [2:0] candidate_slot;
+  logic [3:0] candidate_tone;
+  logic       match;
+
+  assign upcoming = shift || phase >= 4'(SWITCH_PHASE - 1) ? stage[STAGES-2] : stage[STAGES-1];
+
+  always_ff @(posedge clock) begin
+    candidate <= upcoming;
+    candidate_slot <= 3'(upcoming.address / 6'd12);
+    candidate_tone <= 4'(upcoming.address % 6'd12);
+  end
+
+  assign match = armed && candidate.address != EMPTY && candidate.phase == phase - 4'(SWITCH_PHASE);
+
+  // LLRs written, per vector store word
+  logic [59:0] ready;
+  logic [63:0] ready_word;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ready <= '0;
+    end else begin
+      for (int i = 0; i < 60; i++) begin
+        if (allocate && allocate_slot == 3'(i / 12)) begin
+          ready[i] <= 1'b0;
+        end else if (llr_written && llr_slot == 3'(i / 12) && llr_tone == 4'(i % 12)) begin
+          ready[i] <= 1'b1;
         end
       end
     end
   end
 
-  // Queue of tones in flight
-  typedef struct packed {
-    logic [11:0] due;
-    logic        first;
-    logic [2:0]  slot;
-    logic [3:0]  tone;
-  } tone_t;
+  assign ready_word = {4'd0, ready};
 
-  tone_t      queue [DEPTH];
-  logic [5:0] head_pointer;
-  logic [5:0] tail_pointer;
-  logic [5:0] count;
-  tone_t      head;
-  tone_t      head_entry;
-  logic [11:0] head_take;
-  logic       take;
-
-  assign head_entry = head_pointer < 6'(DEPTH) ? queue[head_pointer] : '0;
-
-  // The head entry is registered, and its take time a cycle later, to keep the queue's select
-  // out of the take compare. They lag the pointer by up to two cycles, which is harmless because
-  // takes are at least sixteen cycles apart and an entry is due thousands of cycles after it is
-  // written.
-  always_ff @(posedge clock) begin
-    head <= head_entry;
-    head_take <= head.due - 12'(LEAD);
-  end
-
-  // The head and its take time settle two cycles after a take or after a tone enters an empty
-  // queue. Until then head_take still holds an old entry's time, which could match by chance, so
-  // the compare waits for it to settle.
-  logic [1:0] head_age;
+  // Whether the candidate's LLRs are written is registered, with the write of this cycle let
+  // through, so that the table select stays out of the take.
+  logic written;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      head_age <= '0;
-    end else if (take || count == '0) begin
-      head_age <= '0;
-    end else if (head_age != 2'd3) begin
-      head_age <= head_age + 2'd1;
+      written <= 1'b0;
+    end else if (allocate && allocate_slot == candidate_slot) begin
+      written <= 1'b0;
+    end else begin
+      written <= ready_word[candidate.address]
+                 || (llr_written && llr_slot == candidate_slot && llr_tone == candidate_tone);
     end
   end
 
-  // The take is registered from the compare of the cycle before. The head and its take time
-  // stay unchanged for a cycle around every take, so the registered take fires in the same cycle
-  // as the direct compare would.
+  // Take register
+  logic       take;
+  logic       take_first;
+  logic [5:0] take_address;
+  logic [2:0] take_slot;
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       take <= 1'b0;
     end else begin
-      take <= count != '0 && head_age >= 2'd2 && now + 12'd1 == head_take;
-    end
-  end
-
-  function automatic logic [5:0] advance(input logic [5:0] pointer);
-    return pointer == 6'(DEPTH - 1) ? 6'd0 : pointer + 6'd1;
-  endfunction
-
-  // A tone that finds the queue full is never released; five slots of twelve tones cannot fill it.
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      head_pointer <= '0;
-      tail_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (tone_valid && count != 6'(DEPTH)) begin
-        tail_pointer <= advance(tail_pointer);
-      end
-      if (take) begin
-        head_pointer <= advance(head_pointer);
-      end
-      count <= count + 6'(tone_valid && count != 6'(DEPTH)) - 6'(take);
+      take <= match;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (tone_valid && count != 6'(DEPTH)) begin
-      queue[tail_pointer] <= '{due: now + 12'(PART_LATENCY - 1), first: tone_first,
-                               slot: tone_slot, tone: tone_index};
+    if (match) begin
+      take_first <= candidate.first;
+      take_address <= candidate.address;
+      take_slot <= candidate_slot;
     end
   end
 
   // Tone about to leave
-  logic         pending;
-  logic         pending_ready;
-  logic         pending_first;
-  logic [11:0]  pending_due;
-  logic         leave;
-  logic         taken_ready;
-  logic [2:0]   read_delay;
-  logic [191:0] llr_buffer;
+  localparam int LEAD_BITS = $clog2(LEAD);
 
-  // Whether the head tone's LLRs are written is also registered, with the write of this cycle
-  // let through, so that the table select stays out of the take.
-  logic head_written;
+  logic                 pending;
+  logic [LEAD_BITS-1:0] remaining;
+  logic                 pending_ready;
+  logic                 pending_first;
+  logic                 leave;
+  logic                 taken_ready;
+  logic [2:0]           read_delay;
+  logic [191:0]         llr_buffer;
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      head_written <= 1'b0;
-    end else if (allocate && allocate_slot == head.slot) begin
-      head_written <= 1'b0;
-    end else begin
-      head_written <= ready[head.slot][head.tone]
-                      || (llr_written && llr_slot == head.slot && llr_tone == head.tone);
-    end
-  end
-
-  assign taken_ready = head_written && !slot_aborted[head.slot];
-  assign leave = pending && now == pending_due;
+  assign taken_ready = written && !slot_aborted[take_slot];
+  assign leave = pending && remaining == '0;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       pending <= 1'b0;
+      remaining <= '0;
       read_request <= 1'b0;
       read_delay <= '0;
       erasure_event <= 1'b0;
@@ -190,12 +239,15 @@ module llr_release #(
       abort_request <= 1'b0;
       if (take) begin
         pending <= 1'b1;
+        remaining <= LEAD_BITS'(LEAD - 1);
         read_request <= taken_ready;
         erasure_event <= !taken_ready;
         abort_request <= !taken_ready;
       end else begin
         if (leave) begin
           pending <= 1'b0;
+        end else if (pending) begin
+          remaining <= remaining - 1'b1;
         end
         if (read_accept) begin
           read_request <= 1'b0;
@@ -205,13 +257,14 @@ module llr_release #(
     end
   end
 
+  // The take fields hold until the next match, at least fifteen cycles on, which outlasts the read.
+  assign read_address = take_address;
+  assign abort_slot = take_slot;
+
   always_ff @(posedge clock) begin
     if (take) begin
       pending_ready <= taken_ready;
-      pending_first <= head.first;
-      pending_due <= head.due;
-      read_address <= 6'(head.slot) * 6'd12 + 6'(head.tone);
-      abort_slot <= head.slot;
+      pending_first <= take_first;
     end
     if (read_delay[2]) begin
       llr_buffer <= vector_word;
