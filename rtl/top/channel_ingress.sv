@@ -1,10 +1,10 @@
 // Channel load port. The check stage applies the pairing rule of the two
-// halves and the tone range, and the check and deal stages split the tone
-// number into partition, local block and tone index. Every half 0 takes a
-// credit of its partition as it leaves the deal register, and ch_ready is
-// only high while every partition has at least two free credits, so no
-// accepted beat ever waits here. A beat at the pins in cycle 0 leaves the
-// deal register in cycle 3, as a tone does.
+// halves and the tone range of half 0, and the check and deal stages split
+// the tone number into partition, local block and tone index. Every half 0
+// takes a credit of its partition as it leaves the deal register, and
+// ch_ready is only high while every partition has at least two free credits,
+// so no accepted beat ever waits here. A beat at the pins in cycle 0 leaves
+// the deal register in cycle 3, as a tone does.
 
 module channel_ingress
   import rewa_pkg::*;
@@ -75,9 +75,12 @@ module channel_ingress
   logic        half1_ok;
   logic        pass;
 
+  // Only a half 0 is checked against the range. A half 1 that matches the
+  // open load is taken even after CARRIER_BLOCKS has dropped below its tone,
+  // so that the load ends and its credit returns.
   assign in_range = ({1'b0, port_tone} < tone_limit);
   assign half0_ok = !port_half && in_range && !load_open;
-  assign half1_ok = port_half && in_range && load_open && (port_tone == open_tone);
+  assign half1_ok = port_half && load_open && (port_tone == open_tone);
   assign pass = port_valid && !bist_hold && (half0_ok || half1_ok);
 
   always_ff @(posedge core_clk) begin
