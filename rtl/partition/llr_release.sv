@@ -99,19 +99,16 @@ module llr_release #(
   entry_t stage [STAGES];
 
   always_ff @(posedge clock) begin
-    if (!reset_n || shift) begin
+    if (!reset_n) begin
       stage[0] <= '{phase: 4'd0, first: 1'b0, address: EMPTY};
-    end else if (arrival_valid) begin
-      stage[0] <= arrival;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (shift) begin
+    end else if (shift) begin
+      stage[0] <= '{phase: 4'd0, first: 1'b0, address: EMPTY};
       stage[1] <= arrival_valid ? arrival : stage[0];
       for (int i = 2; i < STAGES; i++) begin
         stage[i] <= stage[i-1];
       end
+    end else if (arrival_valid) begin
+      stage[0] <= arrival;
     end
   end
 
