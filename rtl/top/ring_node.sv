@@ -1,8 +1,10 @@
 // One node of the register ring. Frames are two beats (header, then data) in ring_clk; a frame
 // that is not for this node leaves two cycles after it arrived, with its hop count decremented.
 // A frame for this node is held while a four-phase request and acknowledge crosses to the core
-// registers, and leaves with its status set. The top instance also marks the ring busy from a
-// header until both beats have come back from the last partition, and ignores beats meanwhile.
+// registers, and leaves with its status set. Once the request is raised, only the acknowledge ends
+// the frame, and it tells whether the core side served the request or refused it. The top instance
+// also marks the ring busy from a header until both beats have come back from the last partition,
+// and ignores beats meanwhile.
 
 module ring_node #(
   parameter bit PARTITION = 1'b1
@@ -82,8 +84,11 @@ module ring_node #(
   logic [SETTLE_BITS-1:0] sync_settled;
   logic          acknowledge_core;
   access_state_t access_state;
+  logic          serve;
+  logic          refuse;
   logic [15:0]   response_data;
   logic          response_error;
+  logic          response_refused;
 
   // Input register
 
@@ -146,6 +151,9 @@ module ring_node #(
   always_comb begin
     refused_status = STATUS_REFUSED;
     answer_status = response_error ? STATUS_ERROR : STATUS_DONE;
+    if (response_refused) begin
+      answer_status = STATUS_REFUSED;
+    end
     if (frame_command == COMMAND_BROADCAST) begin
       if (frame_status > refused_status) begin
         refused_status = frame_status;
@@ -190,19 +198,19 @@ module ring_node #(
           frame_state <= FRAME_REQUEST;
         end
 
-        // A request is raised only after the acknowledge of the previous one has fallen. An
-        // acknowledge wins over a core reset seen in the same cycle, because the access was made.
+        // A request is raised only after the acknowledge of the previous one has fallen. The
+        // ready view lags the core reset by up to three ring cycles, so it may only refuse a
+        // frame before the request is raised. After that the acknowledge decides.
         FRAME_REQUEST: begin
           if (request && acknowledge_ring) begin
             request <= 1'b0;
-            if (frame_command == COMMAND_READ) begin
+            if (frame_command == COMMAND_READ && !response_refused && !response_error) begin
               frame_data <= response_data;
             end
             ring_out_valid <= 1'b1;
             ring_out_data <= {header[15:10], answer_status, header[7:0]};
             frame_state <= FRAME_SEND_DATA;
-          end else if (!core_ready_ring) begin
-            request <= 1'b0;
+          end else if (!request && !core_ready_ring) begin
             ring_out_valid <= 1'b1;
             ring_out_data <= {header[15:10], refused_status, header[7:0]};
             frame_state <= FRAME_SEND_DATA;
@@ -282,32 +290,39 @@ module ring_node #(
 
   // Core access
 
-  // The core side is ready once it has seen the request low after its reset. It stays not
-  // ready while a request raised before the reset is still high, so the ring side cancels
-  // that request even when the reset was too short for ring_clk to notice. The first
-  // SYNC_STAGES cycles after the reset are skipped, because the synchronizer still holds
-  // request levels sampled during the reset.
+  // The core side is ready once it has seen the request low after its reset. The first
+  // SYNC_STAGES cycles after the reset are skipped, because the synchronizer still holds request
+  // levels sampled during the reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       request_seen_low <= 1'b0;
       sync_settled <= '0;
-      acknowledge_core <= 1'b0;
+    end else if (sync_settled != SETTLE_BITS'(SYNC_STAGES)) begin
+      sync_settled <= sync_settled + 1'b1;
+    end else if (!request_core) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
+  // A new request is served when the core is out of reset and ready. Any other new request,
+  // one that is raised in reset or that was already high when the reset ended, is refused at
+  // once, so that no request from before a reset takes effect after it.
+  assign serve = core_rst_n && access_state == ACCESS_IDLE && request_core && request_seen_low
+                 && !acknowledge_core;
+  assign refuse = (!core_rst_n || (access_state == ACCESS_IDLE && !request_seen_low))
+                  && request_core && !acknowledge_core;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
       access_state <= ACCESS_IDLE;
       reg_request <= 1'b0;
     end else begin
-      if (sync_settled != SETTLE_BITS'(SYNC_STAGES)) begin
-        sync_settled <= sync_settled + 1'b1;
-      end else if (!request_core) begin
-        request_seen_low <= 1'b1;
-      end
       reg_request <= 1'b0;
       case (access_state)
         ACCESS_IDLE: begin
-          if (request_core && request_seen_low && !acknowledge_core) begin
+          if (serve) begin
             reg_request <= 1'b1;
             access_state <= ACCESS_ISSUED;
-          end else if (!request_core) begin
-            acknowledge_core <= 1'b0;
           end
         end
 
@@ -316,7 +331,6 @@ module ring_node #(
         end
 
         ACCESS_RESPONSE: begin
-          acknowledge_core <= 1'b1;
           access_state <= ACCESS_IDLE;
         end
 
@@ -327,16 +341,31 @@ module ring_node #(
     end
   end
 
-  // Request fields are sampled from ring registers that hold still while the request is high.
+  // The acknowledge has no reset and keeps working while the core is in reset, so that a
+  // request raised before or during a core reset still ends by the handshake. It falls once the
+  // request has fallen, which also clears it after power-up or a ring reset.
   always_ff @(posedge core_clk) begin
-    if (access_state == ACCESS_IDLE && request_core && request_seen_low && !acknowledge_core) begin
+    if (!request_core) begin
+      acknowledge_core <= 1'b0;
+    end else if (refuse || (core_rst_n && access_state == ACCESS_RESPONSE)) begin
+      acknowledge_core <= 1'b1;
+    end
+  end
+
+  // Request fields are sampled from ring registers that hold still while the request is high.
+  // The response holds still from the acknowledge until the next request.
+  always_ff @(posedge core_clk) begin
+    if (serve) begin
       reg_write <= frame_command != COMMAND_READ;
       reg_address <= header[7:0];
       reg_write_data <= frame_data;
     end
-    if (access_state == ACCESS_RESPONSE) begin
+    if (refuse) begin
+      response_refused <= 1'b1;
+    end else if (access_state == ACCESS_RESPONSE) begin
       response_data <= reg_read_data;
       response_error <= reg_error;
+      response_refused <= 1'b0;
     end
   end
 
