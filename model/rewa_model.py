@@ -307,13 +307,9 @@ class _Simulation:
 
             if kind == "load":
                 number, half, data = payload
-                if number >= TONES_PER_BLOCK * carrier_register:
-                    # A half 1 dropped for range closes the load it was meant for.
-                    self.count(None, "CH_ERRORS", cycle)
-                    if half == 1 and open_load is not None and open_load[0] == number:
-                        open_load = None
-                elif half == 0:
-                    if open_load is not None:
+                if half == 0:
+                    # Only a half 0 is checked against the range in force
+                    if open_load is not None or number >= TONES_PER_BLOCK * carrier_register:
                         self.count(None, "CH_ERRORS", cycle)
                     else:
                         open_load = (number, data)

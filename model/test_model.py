@@ -388,7 +388,7 @@ def test_aborted_block_drops_its_tasks():
     assert c.p1_start[0] == b.r_end and all(start is not None for start in c.p2_start)
 
 
-def test_half_one_out_of_range_closes_load():
+def test_half_one_of_open_load_taken_out_of_range():
     carrier = Carrier(40, 27)
     rewa = new_model(40)
     word = pack_channel_half(carrier.channels[0], 0)
@@ -397,7 +397,7 @@ def test_half_one_out_of_range_closes_load():
     rewa.load(30, 400, 1, word)
     rewa.load(40, 10, 0, pack_channel_half(carrier.channels[10], 0))
     rewa.load(41, 10, 1, pack_channel_half(carrier.channels[10], 1))
-    assert rewa.counters()["top"]["CH_ERRORS"] == 1
+    assert rewa.counters()["top"]["CH_ERRORS"] == 0
 
 
 def main():

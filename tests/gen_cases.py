@@ -1117,7 +1117,7 @@ def port_ring():
     stream.load_all(carrier, 0, numbers=range(24))
     stream.symbol(carrier, 64, count=24)
 
-    # Half 0 for tone 400, CARRIER_BLOCKS written to 30, then half 1, now out of range
+    # Half 0 for tone 400, CARRIER_BLOCKS written to 30, then half 1, now out of range but taken
     cycle = 64 + 24 * SPACING + 200
     stream.beat(cycle, 400, 0, pack_channel_half(carrier.load_word(400), 0), cycle + 50)
     script.write(1, 0, TOP["CARRIER_BLOCKS"], 30)
@@ -1127,7 +1127,7 @@ def port_ring():
     stream.beat(cycle + 1300, 400, 1, pack_channel_half(carrier.load_word(400), 1), cycle + 1350)
 
     # CH_ERRORS cleared, then five loads that the port must take and the next symbol must use
-    script.read(2, 0, TOP["CH_ERRORS"], 1)
+    script.read(2, 0, TOP["CH_ERRORS"], 0)
     script.write(2, 0, TOP["CH_ERRORS"], 0)
     stream.action(cycle + 1400, RING_SCRIPT, 2)
     stream.check(cycle + 2600, 2)
