@@ -81,8 +81,8 @@ reason = "request fields, which the ring side holds still while the request is h
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.response_data*", "u_ring_node.response_error"]
-reason = "read data and error, which the core side holds still until the request falls and the ring side takes on the synchronized acknowledge"
+from = ["u_ring_node.response_data*", "u_ring_node.response_error", "u_ring_node.response_refused"]
+reason = "read data, error and refusal, which the core side holds still from the acknowledge until the next request and the ring side takes on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"
