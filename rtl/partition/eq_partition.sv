@@ -256,6 +256,7 @@ module eq_partition
   logic              refine_clear;
   logic              refine_finish;
   logic              lanes_active;
+  logic              task_live;
   logic              pass_two_read;
   logic              llr_written;
   logic [2:0]        event_slot;
@@ -267,7 +268,10 @@ module eq_partition
     .quad_ready      (quad_ready),
     .quad_ready_slot (quad_ready_slot),
     .quad_ready_quad (quad_ready_quad),
+    .allocate        (allocate),
+    .allocate_slot   (allocate_slot),
     .slot_blocks     (slot_blocks),
+    .slot_valid      (slot_valid),
     .slot_aborted    (slot_aborted),
     .instruction     (instruction),
     .channel_request (sequencer_channel_request),
@@ -284,6 +288,7 @@ module eq_partition
     .refine_clear    (refine_clear),
     .refine_finish   (refine_finish),
     .lanes_active    (lanes_active),
+    .task_live       (task_live),
     .pass_two_read   (pass_two_read),
     .llr_written     (llr_written),
     .event_slot      (event_slot),
@@ -319,8 +324,10 @@ module eq_partition
     .vector_data    (lane_vector_data)
   );
 
-  // Refinement
+  // Refinement. Its store accesses stop when the block of the running refinement is aborted,
+  // so that a held load written at the abort is not overwritten by the write-back.
   logic         refine_request;
+  logic         refine_live_request;
   logic         refine_write;
   logic         refine_bank;
   logic [7:0]   refine_address;
@@ -347,6 +354,8 @@ module eq_partition
     .channel_address    (refine_address),
     .channel_write_data (refine_data)
   );
+
+  assign refine_live_request = refine_request && task_live;
 
   // Channel loads
   logic         load_request;
@@ -401,7 +410,7 @@ module eq_partition
     .sequencer_request (sequencer_channel_request),
     .sequencer_bank    (sequencer_channel_bank),
     .sequencer_address (sequencer_channel_address),
-    .refine_request    (refine_request),
+    .refine_request    (refine_live_request),
     .refine_write      (refine_write),
     .refine_bank       (refine_bank),
     .refine_address    (refine_address),

@@ -4,7 +4,7 @@
 // store is free, and a quad becomes ready a fixed QUAD_DELAY cycles after its fourth tone.
 
 module tone_intake #(
-  parameter int QUAD_DELAY = 12
+  parameter int QUAD_DELAY = 11
 ) (
   input  logic         clock,
   input  logic         reset_n,
@@ -156,7 +156,8 @@ module tone_intake #(
     end
   end
 
-  // Quad readiness after a fixed delay, which covers the wait for the vector store
+  // Quad readiness after a fixed delay, which covers the wait for the vector store. The
+  // sequencer registers its choice of task, so the quad's pass one starts two cycles after this.
   logic [4:0] quad_delay;
   logic [2:0] pending_slot;
   logic [1:0] pending_quad;

@@ -1,8 +1,10 @@
 // Schedule of the partition's tasks and the program of the MAC lanes. Tasks (pass one of a quad,
-// refinement of a block, pass two of a block's three quads) are queued in the order they became
-// ready and run one at a time. For each task the sequencer decodes, step by step, the instruction
-// of lane 0 and the store accesses that feed it; lane n runs the same instruction n cycles later,
-// so every store burst and reciprocal request of a task falls in successive cycles.
+// refinement of a block, pass two of a block's three quads) run one at a time, oldest ready first,
+// except that a block's pass one waits for the refinement of an earlier block of the same local
+// block, and its refinement for that block's pass two. For each task the sequencer decodes, step
+// by step, the instruction of lane 0 and the store accesses that feed it; lane n runs the same
+// instruction n cycles later, so every store burst and reciprocal request of a task falls in
+// successive cycles.
 
 module tone_sequencer
   import partition_pkg::*;
@@ -16,7 +18,10 @@ module tone_sequencer
   input  logic [2:0]        quad_ready_slot,
   input  logic [1:0]        quad_ready_quad,
   // block context
+  input  logic              allocate,
+  input  logic [2:0]        allocate_slot,
   input  logic [47:0]       slot_blocks,
+  input  logic [7:0]        slot_valid,
   input  logic [7:0]        slot_aborted,
   // lane 0 instruction
   output lane_instruction_t instruction,
@@ -36,6 +41,7 @@ module tone_sequencer
   output logic              refine_clear,
   output logic              refine_finish,
   output logic              lanes_active,
+  output logic              task_live,
   // per-tone events
   output logic              pass_two_read,
   output logic              llr_written,
@@ -67,46 +73,40 @@ module tone_sequencer
     logic [1:0] quad;
   } task_t;
 
-  // Ready queue
-  localparam int QUEUE_DEPTH = 16;
+  // Slots that lose their block in this cycle, to an abort or to a new block
+  logic [7:0] slot_kill;
 
-  task_t      queue [QUEUE_DEPTH];
-  logic [4:0] queue_count;
-  logic [3:0] queue_head;
-  logic [3:0] queue_tail;
-  logic       push_intake;
-  logic       push_internal;
-  task_t      internal_task;
-  logic       pop;
-  task_t      head;
-
-  assign push_intake = quad_ready;
-  assign head = queue[queue_head];
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      queue_count <= '0;
-      queue_head <= '0;
-      queue_tail <= '0;
-    end else begin
-      // An internal task is older than an intake task of the same cycle, so it goes first.
-      if (push_internal && push_intake) begin
-        queue[queue_tail] <= internal_task;
-        queue[queue_tail + 4'd1] <= '{kind: TASK_PASS_ONE, slot: quad_ready_slot, quad: quad_ready_quad};
-        queue_tail <= queue_tail + 4'd2;
-      end else if (push_internal) begin
-        queue[queue_tail] <= internal_task;
-        queue_tail <= queue_tail + 4'd1;
-      end else if (push_intake) begin
-        queue[queue_tail] <= '{kind: TASK_PASS_ONE, slot: quad_ready_slot, quad: quad_ready_quad};
-        queue_tail <= queue_tail + 4'd1;
-      end
-      if (pop) begin
-        queue_head <= queue_head + 4'd1;
-      end
-      queue_count <= queue_count + 5'(push_internal) + 5'(push_intake) - 5'(pop);
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_kill[s] = slot_aborted[s] || (allocate && allocate_slot == 3'(s));
     end
   end
+
+  // Ready queue, oldest entry first. An entry is marked dead when its slot is aborted or given to
+  // a new block, so a task always belongs to the block instance that made it ready.
+  localparam int QUEUE_DEPTH = 16;
+
+  task_t                  queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [QUEUE_DEPTH-1:0] queue_dead;
+  logic [QUEUE_DEPTH-1:0] dead_next;
+  logic [4:0]             queue_count;
+  logic                   push_intake;
+  task_t                  intake_task;
+  logic                   intake_dead;
+  logic                   push_internal;
+  task_t                  internal_task;
+  logic                   internal_dead;
+
+  // Chosen entry, registered from the queue of the cycle before
+  logic       chosen_valid;
+  logic       chosen_drop;
+  logic [3:0] chosen_index;
+  task_t      chosen;
+  logic       start;
+  logic       drop;
+  logic       remove;
+  logic       start_live;
 
   // Running task
   logic       running;
@@ -122,6 +122,135 @@ module tone_sequencer
   logic       task_end;
   logic [7:0] task_length;
 
+  assign push_intake = quad_ready;
+  assign intake_task = '{kind: TASK_PASS_ONE, slot: quad_ready_slot, quad: quad_ready_quad};
+  assign intake_dead = slot_kill[quad_ready_slot];
+
+  always_comb begin
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      dead_next[q] = queue_dead[q] || slot_kill[queue[q].slot];
+    end
+  end
+
+  // An entry taken out of the queue closes the gap above it. A task made ready by the task that
+  // ends is older than a quad of the same cycle, so it goes in first.
+  logic [4:0] push_base;
+
+  assign push_base = queue_count - 5'(remove);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      queue_valid <= '0;
+      queue_count <= '0;
+    end else begin
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        if (push_internal && push_base == 5'(q)) begin
+          queue_valid[q] <= 1'b1;
+        end else if (push_intake && push_base + 5'(push_internal) == 5'(q)) begin
+          queue_valid[q] <= 1'b1;
+        end else if (remove && 4'(q) >= chosen_index) begin
+          queue_valid[q] <= q < QUEUE_DEPTH - 1 ? queue_valid[(q+1)%QUEUE_DEPTH] : 1'b0;
+        end
+      end
+      queue_count <= push_base + 5'(push_internal) + 5'(push_intake);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      if (push_internal && push_base == 5'(q)) begin
+        queue[q] <= internal_task;
+        queue_dead[q] <= internal_dead;
+      end else if (push_intake && push_base + 5'(push_internal) == 5'(q)) begin
+        queue[q] <= intake_task;
+        queue_dead[q] <= intake_dead;
+      end else if (remove && 4'(q) >= chosen_index && q < QUEUE_DEPTH - 1) begin
+        queue[q] <= queue[(q+1)%QUEUE_DEPTH];
+        queue_dead[q] <= dead_next[(q+1)%QUEUE_DEPTH];
+      end else begin
+        queue_dead[q] <= dead_next[q];
+      end
+    end
+  end
+
+  // Live entries are at most three per slot, and dead ones leave first, so the queue never fills.
+  always_ff @(posedge clock) begin
+    if (reset_n) begin
+      assert (push_base + 5'(push_internal) + 5'(push_intake) <= 5'(QUEUE_DEPTH))
+        else $error("task queue of the sequencer overflows");
+    end
+  end
+
+  // Waits between two blocks of one local block, per slot, registered
+  logic [4:0] pass_one_wait;
+  logic [4:0] refine_wait;
+  logic [7:0] slot_pass_one_wait;
+  logic [7:0] slot_refine_wait;
+
+  assign slot_pass_one_wait = {3'b000, pass_one_wait};
+  assign slot_refine_wait = {3'b000, refine_wait};
+
+  // Choice: the oldest dead entry, which is dropped without the lanes, else the oldest entry that
+  // is ready and not waiting. The queue changes under a removal, so the next choice is taken a
+  // cycle later.
+  logic [QUEUE_DEPTH-1:0] waiting;
+  logic                   dead_found;
+  logic                   live_found;
+  logic [3:0]             dead_index;
+  logic [3:0]             live_index;
+  logic [3:0]             pick;
+
+  always_comb begin
+    dead_found = 1'b0;
+    live_found = 1'b0;
+    dead_index = '0;
+    live_index = '0;
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      waiting[q] = (queue[q].kind == TASK_PASS_ONE && slot_pass_one_wait[queue[q].slot])
+                   || (queue[q].kind == TASK_REFINE && slot_refine_wait[queue[q].slot]);
+    end
+    for (int q = QUEUE_DEPTH - 1; q >= 0; q--) begin
+      if (queue_valid[q] && queue_dead[q]) begin
+        dead_found = 1'b1;
+        dead_index = 4'(q);
+      end
+      if (queue_valid[q] && !queue_dead[q] && !waiting[q]) begin
+        live_found = 1'b1;
+        live_index = 4'(q);
+      end
+    end
+    pick = dead_found ? dead_index : live_index;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= (dead_found || live_found) && !remove;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    chosen_drop <= dead_found;
+    chosen_index <= pick;
+    chosen <= queue[pick];
+  end
+
+  // The chosen task can have lost its block since the choice. It is then dropped as it starts.
+  logic       allocated;
+  logic [2:0] allocated_slot;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= allocate;
+    end
+    allocated_slot <= allocate_slot;
+  end
+
+  assign start_live = !slot_kill[chosen.slot] && !(allocated && allocated_slot == chosen.slot);
+
   always_comb begin
     unique case (current.kind)
       TASK_PASS_ONE: task_length = 8'(PASS_ONE_LENGTH);
@@ -130,11 +259,16 @@ module tone_sequencer
     endcase
   end
 
+  // A task whose block is gone stops at the end of its current turn, which the lanes see as an
+  // ordinary end.
   assign last_step = running && step == task_length - 8'd1;
   assign task_end = last_step && (current.kind == TASK_REFINE
                                   || (turn == 2'(TURNS - 1)
-                                      && (current.kind == TASK_PASS_ONE || current.quad == 2'd2)));
-  assign pop = queue_count != '0 && (!running || task_end);
+                                      && (current.kind == TASK_PASS_ONE || current.quad == 2'd2))
+                                  || !task_live);
+  assign start = chosen_valid && !chosen_drop && (!running || task_end);
+  assign drop = chosen_valid && chosen_drop;
+  assign remove = start || drop;
 
   // Step counters of the inversion (k, j) and of the tail in groups of five, kept beside the
   // step so that the decode needs no division.
@@ -163,7 +297,7 @@ module tone_sequencer
 
   always_comb begin
     next_step = step;
-    if (pop || (!task_end && last_step)) begin
+    if (start || (!task_end && last_step)) begin
       next_step = '0;
     end else if (!task_end && running) begin
       next_step = step + 8'd1;
@@ -176,21 +310,25 @@ module tone_sequencer
       step <= '0;
       turn <= '0;
       current <= '0;
+      task_live <= 1'b1;
     end else begin
       step <= next_step;
-      if (pop) begin
-        // A task of an aborted block is dropped when it reaches the head.
-        running <= !slot_aborted[head.slot];
-        current <= head;
+      if (start) begin
+        running <= start_live;
+        current <= chosen;
         turn <= '0;
-      end else if (task_end) begin
-        running <= 1'b0;
-      end else if (last_step) begin
-        if (turn == 2'(TURNS - 1)) begin
-          turn <= '0;
-          current.quad <= current.quad + 2'd1;
-        end else begin
-          turn <= turn + 2'd1;
+        task_live <= start_live;
+      end else begin
+        task_live <= task_live && !slot_kill[current.slot];
+        if (task_end) begin
+          running <= 1'b0;
+        end else if (last_step) begin
+          if (turn == 2'(TURNS - 1)) begin
+            turn <= '0;
+            current.quad <= current.quad + 2'd1;
+          end else begin
+            turn <= turn + 2'd1;
+          end
         end
       end
     end
@@ -217,42 +355,101 @@ module tone_sequencer
     end
   end
 
+
   // Completed tasks make the next ones ready
+  assign push_internal = task_end && task_live
+                         && (current.kind == TASK_REFINE
+                             || (current.kind == TASK_PASS_ONE && pass_one_done[current.slot] == 3'd2));
+  assign internal_task = '{kind: current.kind == TASK_REFINE ? TASK_PASS_TWO : TASK_REFINE,
+                           slot: current.slot, quad: 2'd0};
+  assign internal_dead = slot_kill[current.slot];
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      push_internal <= 1'b0;
-      internal_task <= '0;
       for (int s = 0; s < 8; s++) begin
         pass_one_done[s] <= '0;
       end
     end else begin
-      push_internal <= 1'b0;
       if (quad_ready && quad_ready_quad == 2'd0) begin
         pass_one_done[quad_ready_slot] <= '0;
       end
-      if (task_end && current.kind == TASK_PASS_ONE) begin
+      if (task_end && task_live && !slot_kill[current.slot] && current.kind == TASK_PASS_ONE) begin
         pass_one_done[current.slot] <= pass_one_done[current.slot] + 3'd1;
-        if (pass_one_done[current.slot] == 3'd2) begin
-          push_internal <= 1'b1;
-          internal_task <= '{kind: TASK_REFINE, slot: current.slot, quad: 2'd0};
-        end
-      end
-      if (task_end && current.kind == TASK_REFINE) begin
-        push_internal <= 1'b1;
-        internal_task <= '{kind: TASK_PASS_TWO, slot: current.slot, quad: 2'd0};
       end
     end
   end
 
-  // Block context of the running task, registered so that the slot's select stays out of the
-  // store addresses; at a pop it is taken from the task that starts.
+  // Blocks of one local block share their channel words. When a block gets a slot, older[s] marks
+  // the earlier blocks in flight with the same local block whose pass two has not started. Its
+  // pass one waits while one of them has not started refinement, and its refinement while one
+  // has not started pass two. Tasks run one at a time, so a start is only decided once the
+  // earlier task has ended, and by then its write-back or last channel read is done.
+  logic [4:0] older [5];
+  logic [4:0] refined;
+  logic [4:0] passed_two;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      refined <= '0;
+      passed_two <= '0;
+    end else begin
+      for (int s = 0; s < 5; s++) begin
+        if (allocate && allocate_slot == 3'(s)) begin
+          refined[s] <= 1'b0;
+          passed_two[s] <= 1'b0;
+        end else if (start && start_live && chosen.slot == 3'(s)) begin
+          if (chosen.kind == TASK_REFINE) begin
+            refined[s] <= 1'b1;
+          end
+          if (chosen.kind == TASK_PASS_TWO) begin
+            passed_two[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      for (int s = 0; s < 5; s++) begin
+        older[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 5; s++) begin
+        for (int p = 0; p < 5; p++) begin
+          if (p == s) begin
+            older[s][p] <= 1'b0;
+          end else if (allocated && allocated_slot == 3'(s)) begin
+            older[s][p] <= slot_valid[p] && !slot_kill[p] && !passed_two[p]
+                           && slot_blocks[6*p +: 6] == slot_blocks[6*s +: 6];
+          end else if (slot_kill[p] || passed_two[p]) begin
+            older[s][p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pass_one_wait <= '0;
+      refine_wait <= '0;
+    end else begin
+      for (int s = 0; s < 5; s++) begin
+        pass_one_wait[s] <= |(older[s] & ~refined);
+        refine_wait[s] <= |older[s];
+      end
+    end
+  end
+
+  // Block context of the running task, taken as it starts
   logic [5:0] block;
 
   always_ff @(posedge clock) begin
-    if (pop) begin
-      block <= slot_blocks[6*head.slot +: 6];
-    end else begin
-      block <= slot_blocks[6*current.slot +: 6];
+    if (!reset_n) begin
+      block <= '0;
+    end else if (start) begin
+      block <= slot_blocks[6*chosen.slot +: 6];
     end
   end
 
@@ -666,7 +863,7 @@ module tone_sequencer
       refine_finish <= 1'b0;
     end else begin
       instruction <= next;
-      refine_clear <= pop && head.kind == TASK_REFINE;
+      refine_clear <= start && chosen.kind == TASK_REFINE;
       refine_finish <= running && current.kind == TASK_REFINE && step == 8'(REFINE_FINISH);
     end
   end
@@ -677,8 +874,9 @@ module tone_sequencer
   logic [7:0] read_channel_address;
   logic [5:0] read_vector_address, vector_write_address, inverse_write_address;
   logic [3:0] read_tone, vector_write_tone;
-  logic [2:0] read_slot, vector_write_slot;
+  logic [2:0] read_slot, vector_write_slot, inverse_write_slot;
   logic       read_pass_two, vector_write_pass_two;
+  logic       read_live, vector_write_live, inverse_write_live;
   logic [5:0] slot_base;
 
   assign slot_base = 6'(current.slot) * 6'd12;
@@ -730,18 +928,36 @@ module tone_sequencer
     end
     if (inverse_write_burst) begin
       inverse_write_address <= slot_base + 6'(burst_tone);
+      inverse_write_slot <= current.slot;
     end else if (inverse_write_count != '0) begin
       inverse_write_address <= inverse_write_address + 6'd1;
     end
   end
 
-  assign channel_request = read_count != '0;
+  // A burst whose block is gone makes no access and no event, so that a task left running by an
+  // abort never touches a new block that has taken the slot.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_live <= 1'b0;
+      vector_write_live <= 1'b0;
+      inverse_write_live <= 1'b0;
+    end else begin
+      read_live <= read_burst ? task_live && !slot_kill[current.slot]
+                              : read_live && !slot_kill[read_slot];
+      vector_write_live <= vector_write_burst ? task_live && !slot_kill[current.slot]
+                                              : vector_write_live && !slot_kill[vector_write_slot];
+      inverse_write_live <= inverse_write_burst ? task_live && !slot_kill[current.slot]
+                                                : inverse_write_live && !slot_kill[inverse_write_slot];
+    end
+  end
+
+  assign channel_request = read_count != '0 && read_live;
   assign channel_bank = task_bank;
   assign channel_address = read_channel_address;
-  assign vector_request = read_count != '0 || vector_write_count != '0;
-  assign vector_write = vector_write_count != '0;
+  assign vector_write = vector_write_count != '0 && vector_write_live;
+  assign vector_request = channel_request || vector_write;
   assign vector_address = vector_write ? vector_write_address : read_vector_address;
-  assign inverse_request = inverse_write_count != '0;
+  assign inverse_request = inverse_write_count != '0 && inverse_write_live;
   assign inverse_address = inverse_write_address;
 
   // Events for held loads and release
