@@ -191,49 +191,53 @@ module tone_sequencer
   assign slot_refine_wait = {3'b000, refine_wait};
 
   // Choice: the oldest dead entry, which is dropped without the lanes, else the oldest entry that
-  // is ready and not waiting. The queue changes under a removal, so the next choice is taken a
-  // cycle later.
+  // is ready and not waiting. Pairs are compared in a tree, the lower index winning, to keep the
+  // choice to four levels of selects. The queue changes under a removal, so the next choice is
+  // taken a cycle later.
+  typedef struct packed {
+    logic       found;
+    logic [3:0] index;
+    task_t      entry;
+  } pick_t;
+
+  function automatic pick_t oldest(input logic [QUEUE_DEPTH-1:0] candidates, input task_t entries [QUEUE_DEPTH]);
+    pick_t nodes [QUEUE_DEPTH];
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      nodes[q] = '{found: candidates[q], index: 4'(q), entry: entries[q]};
+    end
+    for (int width = QUEUE_DEPTH / 2; width >= 1; width = width / 2) begin
+      for (int n = 0; n < width; n++) begin
+        nodes[n] = nodes[2*n].found ? nodes[2*n] : nodes[2*n+1];
+      end
+    end
+    return nodes[0];
+  endfunction
+
   logic [QUEUE_DEPTH-1:0] waiting;
-  logic                   dead_found;
-  logic                   live_found;
-  logic [3:0]             dead_index;
-  logic [3:0]             live_index;
-  logic [3:0]             pick;
+  pick_t                  dead_pick;
+  pick_t                  live_pick;
 
   always_comb begin
-    dead_found = 1'b0;
-    live_found = 1'b0;
-    dead_index = '0;
-    live_index = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
       waiting[q] = (queue[q].kind == TASK_PASS_ONE && slot_pass_one_wait[queue[q].slot])
                    || (queue[q].kind == TASK_REFINE && slot_refine_wait[queue[q].slot]);
     end
-    for (int q = QUEUE_DEPTH - 1; q >= 0; q--) begin
-      if (queue_valid[q] && queue_dead[q]) begin
-        dead_found = 1'b1;
-        dead_index = 4'(q);
-      end
-      if (queue_valid[q] && !queue_dead[q] && !waiting[q]) begin
-        live_found = 1'b1;
-        live_index = 4'(q);
-      end
-    end
-    pick = dead_found ? dead_index : live_index;
+    dead_pick = oldest(queue_valid & queue_dead, queue);
+    live_pick = oldest(queue_valid & ~queue_dead & ~waiting, queue);
   end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       chosen_valid <= 1'b0;
     end else begin
-      chosen_valid <= (dead_found || live_found) && !remove;
+      chosen_valid <= (dead_pick.found || live_pick.found) && !remove;
     end
   end
 
   always_ff @(posedge clock) begin
-    chosen_drop <= dead_found;
-    chosen_index <= pick;
-    chosen <= queue[pick];
+    chosen_drop <= dead_pick.found;
+    chosen_index <= dead_pick.found ? dead_pick.index : live_pick.index;
+    chosen <= live_pick.entry;
   end
 
   // The chosen task can have lost its block since the choice. It is then dropped as it starts.
