@@ -35,6 +35,7 @@ module load_buffer (
   input  logic         write_accept,
   // sequencer
   output logic         loads_waiting,
+  output logic [14:0]  pass_one_blocked,
   // events
   output logic         ch_credit,
   output logic         held_load_event
@@ -321,6 +322,28 @@ module load_buffer (
       loads_waiting <= 1'b0;
     end else begin
       loads_waiting <= (overdue & ~(pop ? requested : '0)) != '0;
+    end
+  end
+
+  // Pass one of quad q in slot s must read every load that reached the partition before the
+  // slot's tone, so it waits while such a load is not written. That covers a load kept back for
+  // an older block of the same local block until that block's pass-two read. An entry counts
+  // before its hold is found, which only delays a start by a cycle or two.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pass_one_blocked <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int q = 0; q < 3; q++) begin
+          pass_one_blocked[3*s + q] <= 1'b0;
+          for (int e = 0; e < ENTRIES; e++) begin
+            if (entry_valid[e] && entry_block[e] == slot_blocks[6*s +: 6]
+                && entry_index[e][3:2] == 2'(q) && !(entry_settled[e] && entry_waits[e][s])) begin
+              pass_one_blocked[3*s + q] <= 1'b1;
+            end
+          end
+        end
+      end
     end
   end
 
