@@ -316,6 +316,8 @@ class _Simulation:
                 elif open_load is not None and open_load[0] == number:
                     word = open_load[1] | (data << 192)
                     self.loads.append((cycle, number, unpack_channel_word(word)))
+                    block = number // TONES_PER_BLOCK
+                    self.sequencers[block % PARTITIONS].load(cycle, block // PARTITIONS, number % TONES_PER_BLOCK)
                     open_load = None
                 else:
                     self.count(None, "CH_ERRORS", cycle)

@@ -85,7 +85,9 @@ class Sequencer:
 
     Blocks of one group (a partition's local block) share channel words. While an older block of the
     group is live, a younger block's P1 waits for the older one's R to end and its R waits for the older
-    one's last P2. A waiting task is passed over, and the oldest ready task that does not wait runs.
+    one's last P2. A younger block's P1 of a quad also waits for the older one's P2 of that quad to
+    start when a load for a tone of the quad came after the older block's tone and before its own,
+    because the load is kept back until the older block has read that tone. A waiting task is passed over, and the oldest ready task that does not wait runs.
     Tasks belong to one block instance, so a task of an aborted block is dropped and never runs on
     another block.
 
@@ -105,6 +107,7 @@ class Sequencer:
         self.blocks = {}
         self.events = []
         self.order = 0
+        self.loads = []
 
     def _push(self, cycle, phase, *payload):
         heapq.heappush(self.events, (cycle, phase, self.order, payload))
@@ -120,6 +123,9 @@ class Sequencer:
         self._push(cycle, self.ARRIVE, key, index)
         if self.release is not None:
             self._push(cycle + self.release, self.RELEASE, key, index)
+
+    def load(self, cycle, group, index):
+        self.loads.append((cycle, group, index))
 
     def abort(self, cycle, key):
         self._push(cycle, self.ABORT, key)
@@ -177,7 +183,7 @@ class Sequencer:
                     if not block.live():
                         queue.remove(task)
                         continue
-                    if self._waits(block, kind):
+                    if self._waits(block, kind, quad, cycle):
                         continue
                     queue.remove(task)
                     length = self.lengths[kind]
@@ -193,7 +199,7 @@ class Sequencer:
                     break
         return self.blocks
 
-    def _waits(self, block, kind):
+    def _waits(self, block, kind, quad, cycle):
         if block.group is None or kind == "P2":
             return False
         for older in self.blocks.values():
@@ -201,7 +207,19 @@ class Sequencer:
                 continue
             if kind == "P1" and not older.refined():
                 return True
+            if kind == "P1" and older.p2_start[quad] is None and self._kept_back(older, block, quad, cycle):
+                return True
             if kind == "R" and not older.read_out():
+                return True
+        return False
+
+    def _kept_back(self, older, block, quad, cycle):
+        for load_cycle, group, index in self.loads:
+            if group != block.group or index // 4 != quad or load_cycle > cycle:
+                continue
+            arrived = older.arrivals[index]
+            if arrived is not None and arrived <= load_cycle and (block.arrivals[index] is None
+                                                                   or load_cycle < block.arrivals[index]):
                 return True
         return False
 

@@ -1028,6 +1028,9 @@ def restarts():
     again = restart + 13 * SPACING
     stream.symbol(carrier, again, count=TONES_PER_BLOCK)
 
+    # A load for tone 9 between A's tone 9 and B's is held for A and must still reach B's pass one
+    stream.load(restart + 9 * SPACING + 40, 9, carrier.load_word(9, HELD_DRIFT), "held")
+
     # Partition 7's block 7 stops after tones 84 to 87, and loads for tones 84 to 95 follow the
     # restart. The restarted block 7 reaches partition 7 1,344 cycles later and must use them.
     first = again + 3000
