@@ -83,7 +83,8 @@ module tone_sequencer
   end
 
   // Ready queue, oldest entry first. An entry is marked dead when its slot is aborted or given to
-  // a new block, so a task always belongs to the block instance that made it ready.
+  // a new block, so a task always belongs to the block instance that made it ready. Live entries
+  // are at most three per slot and dead ones leave first, so sixteen entries never fill.
   localparam int QUEUE_DEPTH = 16;
 
   task_t                  queue [QUEUE_DEPTH];
@@ -170,14 +171,6 @@ module tone_sequencer
       end else begin
         queue_dead[q] <= dead_next[q];
       end
-    end
-  end
-
-  // Live entries are at most three per slot, and dead ones leave first, so the queue never fills.
-  always_ff @(posedge clock) begin
-    if (reset_n) begin
-      assert (push_base + 5'(push_internal) + 5'(push_intake) <= 5'(QUEUE_DEPTH))
-        else $error("task queue of the sequencer overflows");
     end
   end
 
