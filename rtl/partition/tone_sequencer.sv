@@ -377,13 +377,35 @@ module tone_sequencer
   end
 
   // Blocks of one local block share their channel words. When a block gets a slot, older[s] marks
-  // the earlier blocks in flight with the same local block whose pass two has not started. Its
-  // pass one waits while one of them has not started refinement, and its refinement while one
-  // has not started pass two. Tasks run one at a time, so a start is only decided once the
-  // earlier task has ended, and by then its write-back or last channel read is done.
-  logic [4:0] older [5];
+  // the earlier blocks in flight with the same local block whose pass two has not started, one bit
+  // for each other slot in slot order. Its pass one waits while one of them has not started
+  // refinement, and its refinement while one has not started pass two. Tasks run one at a time,
+  // so a start is only decided once the earlier task has ended, and by then its write-back or
+  // last channel read is done.
+  function automatic logic [3:0] others(input logic [4:0] bits, input int slot);
+    logic [3:0] result;
+    for (int k = 0; k < 4; k++) begin
+      result[k] = k < slot ? bits[k] : bits[k+1];
+    end
+    return result;
+  endfunction
+
+  logic [3:0] older [5];
   logic [4:0] refined;
   logic [4:0] passed_two;
+  logic [4:0] same_block [5];
+  logic [4:0] in_flight;
+  logic [4:0] gone;
+
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      for (int p = 0; p < 5; p++) begin
+        same_block[s][p] = slot_blocks[6*p +: 6] == slot_blocks[6*s +: 6];
+      end
+    end
+    in_flight = slot_valid[4:0] & ~slot_kill[4:0] & ~passed_two;
+    gone = slot_kill[4:0] | passed_two;
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -413,15 +435,10 @@ module tone_sequencer
       end
     end else begin
       for (int s = 0; s < 5; s++) begin
-        for (int p = 0; p < 5; p++) begin
-          if (p == s) begin
-            older[s][p] <= 1'b0;
-          end else if (allocated && allocated_slot == 3'(s)) begin
-            older[s][p] <= slot_valid[p] && !slot_kill[p] && !passed_two[p]
-                           && slot_blocks[6*p +: 6] == slot_blocks[6*s +: 6];
-          end else if (slot_kill[p] || passed_two[p]) begin
-            older[s][p] <= 1'b0;
-          end
+        if (allocated && allocated_slot == 3'(s)) begin
+          older[s] <= others(same_block[s] & in_flight, s);
+        end else begin
+          older[s] <= older[s] & ~others(gone, s);
         end
       end
     end
@@ -433,7 +450,7 @@ module tone_sequencer
       refine_wait <= '0;
     end else begin
       for (int s = 0; s < 5; s++) begin
-        pass_one_wait[s] <= |(older[s] & ~refined);
+        pass_one_wait[s] <= |(older[s] & ~others(refined, s));
         refine_wait[s] <= |older[s];
       end
     end
