@@ -96,19 +96,19 @@ module llr_release #(
 
   // Delay line
   // A tone written in the shift cycle goes straight to stage 1, because stage 0 moves on then.
-  entry_t stage [STAGES];
+  entry_t delay_line [STAGES];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      stage[0] <= '{phase: 4'd0, first: 1'b0, address: EMPTY};
+      delay_line[0] <= '{phase: 4'd0, first: 1'b0, address: EMPTY};
     end else if (shift) begin
-      stage[0] <= '{phase: 4'd0, first: 1'b0, address: EMPTY};
-      stage[1] <= arrival_valid ? arrival : stage[0];
+      delay_line[0] <= '{phase: 4'd0, first: 1'b0, address: EMPTY};
+      delay_line[1] <= arrival_valid ? arrival : delay_line[0];
       for (int i = 2; i < STAGES; i++) begin
-        stage[i] <= stage[i-1];
+        delay_line[i] <= delay_line[i-1];
       end
     end else if (arrival_valid) begin
-      stage[0] <= arrival;
+      delay_line[0] <= arrival;
     end
   end
 
@@ -141,7 +141,8 @@ module llr_release #(
   logic [3:0] candidate_tone;
   logic       match;
 
-  assign upcoming = shift || phase >= 4'(SWITCH_PHASE - 1) ? stage[STAGES-2] : stage[STAGES-1];
+  assign upcoming = shift || phase >= 4'(SWITCH_PHASE - 1) ? delay_line[STAGES-2]
+                                                             : delay_line[STAGES-1];
 
   always_ff @(posedge clock) begin
     candidate <= upcoming;
