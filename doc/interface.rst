@@ -224,20 +224,23 @@ Channel port
 A load carries one tone's 4x4 channel in two beats with the same ``ch_tone``, half 0 then half 1.
 The beats need not come in consecutive cycles, but no beat of another load may come between them.
 The port drops and counts in CH_ERRORS a half 1 that does not follow a half 0 of the same tone, a
-half 0 while a load is open, and a beat whose ``ch_tone`` is 12K or more, with K the current value
+half 0 while a load is open, and a half 0 whose ``ch_tone`` is 12K or more, with K the current value
 of CARRIER_BLOCKS. A dropped half 0, or a dropped half 1 of another tone, leaves the open load open.
+A half 1 that follows the half 0 of its tone is taken even if CARRIER_BLOCKS has been lowered below
+its tone in between, and the load is then written and its credit returns as for any other.
 
 Credits
 -------
 
 The top keeps one credit counter per partition, which starts at ``CH_CREDITS`` = 8. A half-0 beat
 that the port accepts takes one credit of its partition. The partition returns the credit when it
-writes the load to its channel store, or when a newer load for the same tone replaces it while it is
-held (see below). ``ch_ready`` is a register and is high only when every partition has at least two
-free credits, the core domain is out of reset and BIST is not running. The second credit covers the
-half 0 that can be taken in the cycle before ``ch_ready`` falls. An accepted beat is therefore never
-held at the top. Each accepted beat and each taken tone reach their partition after the same number
-of cycles through the same spine registers, so the partition sees them in port order.
+writes the load to its channel store, or when a newer load for the same tone replaces it before it
+is written (see below). ``ch_ready`` is a register and is high only when every partition has at
+least two free credits, the core domain is out of reset and BIST is not running. The second credit
+covers the half 0 that can be taken in the cycle before ``ch_ready`` falls. An accepted beat is
+therefore never held at the top. Each accepted beat and each taken tone reach their partition after
+the same number of cycles through the same spine registers, so the partition sees them in port
+order.
 
 Which channel a tone uses
 -------------------------
@@ -249,12 +252,15 @@ same tone of the previous symbol was taken, the tone uses the channel that this 
 refinement wrote back.
 
 A load whose tone has entered its partition but not yet been read for pass two is held there until
-that read, and keeps its credit meanwhile. A load for a tone of an aborted block is not held. A newer load for the same tone replaces the held one,
-whose credit then returns at once, so a tone never holds more than one credit. At the planned task
-lengths a hold lasts up to 2,088 cycles, and never longer than PART_LATENCY. Loads to other tones
-pass a held one. If seven loads wait in one partition, ``ch_ready`` stays low for every partition
-until a credit returns. An estimator that loads each tone of a slot before that tone's first symbol
-enters never meets a hold.
+that read, and keeps its credit meanwhile. A load for a tone of an aborted block is not held. The
+hold belongs to the instances of the tone that had entered before the load. It ends at their
+pass-two reads, or when their block is aborted, and a later instance of the tone uses the load. A
+newer load for the same tone replaces the held one when both wait for the same instances, and the
+replaced load's credit then returns at once. Otherwise the newer load is written after it. At the
+planned task lengths a hold lasts up to 2,088 cycles, and never longer than PART_LATENCY. Loads to
+other tones pass a held one. If seven loads wait in one partition, ``ch_ready`` stays low for every
+partition until a credit returns. An estimator that loads each tone of a slot before that tone's
+first symbol enters never meets a hold.
 
 After a core reset or BIST the channel store holds an unspecified value or zero, and the host loads
 every tone before it relies on the LLRs.
@@ -288,9 +294,9 @@ arrived. The node whose count is 0 serves the frame, sets the status and, for a 
 and passes it on. Frames whose status is not 0 pass every later node unchanged, so a served frame
 leaves with hop count 0. A broadcast, and a frame that the top node ends with status 3, leave with
 the hop count as sent. The top node gives status 3 at once to a reserved command, or to a read or
-write with a hop count above 8. Every partition serves a broadcast whatever its hop count, and the broadcast leaves with
-the highest status code that any partition gave. The data word of a write, and of a frame refused or
-in error, leaves as it was sent.
+write with a hop count above 8. Every partition serves a broadcast whatever its hop count, and the
+broadcast leaves with the highest status code that any partition gave. The data word of a write, and
+of a frame refused or in error, leaves as it was sent.
 
 One frame may be in the ring at a time. The host sends the next frame only after both beats of the
 previous one have left at ``ring_out``. The top node ignores beats that arrive while a frame is in
@@ -298,9 +304,13 @@ the ring. The time a frame takes is not fixed, because a serving node holds it w
 crosses into the core domain and back.
 
 A register is served by four-phase request and acknowledge. While the core domain is in reset the
-ring node returns every frame that it serves as refused, whatever its address, and cancels a
-pending request. After the
-core reset ends the core side takes a request only once it has seen the request low.
+ring node returns every frame that it serves as refused, whatever its address. Once a node has
+raised its request, the frame ends only with the acknowledge, which tells whether the access was
+made or the request was refused. The core side refuses every request that it sees while the core
+domain is in reset, and every request that is still high when the reset ends, because it takes a
+request only once it has seen the request low after the reset. A node that already sees the core
+domain in reset returns the frame refused without raising its request. A refused frame has made no
+access, and a frame that made its access never returns refused.
 
 Top registers (hop 0)
 ---------------------
@@ -710,7 +720,8 @@ the order is free and what stays defined.
        held loads. The aborted block's tones leave as erasures at their times. Until a load is
        written for them, those tones of later symbols use a channel that is not defined.
    * - Erasures
-     - The first erasure of a block aborts it. The block's remaining tasks are dropped, its held
+     - The first erasure of a block aborts it. The block's remaining tasks are dropped, also when a
+       new block has taken its slot, its held
        loads are written at once and their credits return, and each later tone of the block also
        leaves as an erasure. The block's channels in the store are then not defined until loaded
        again.
@@ -738,7 +749,8 @@ the order is free and what stays defined.
        datapath and the tone port waits for tone_first.
    * - A ring access during a core reset
      - The frame leaves refused (status 2), or done if the core had acknowledged before the reset.
-       Registers written before the reset hold their reset values when it ends. A frame that
+       A refused frame has made no access. Registers written before the reset hold their reset
+       values when it ends. A frame that
        reaches its node after the node has seen the reset end is served as usual, even if it was
        sent before the reset, so a broadcast can leave with only some partitions written. The host
        rewrites every setting after a core reset. A frame whose node has not yet seen the reset

@@ -348,8 +348,15 @@ The sequencer runs three kinds of task, one at a time:
   block's three P1 tasks are done.
 - P2(block, q) runs pass two on quad q. The three P2 tasks become ready when R is done.
 
-Ready tasks wait in one queue and run in the order in which they became ready (oldest ready
-first). A later block's pass one therefore never overtakes an earlier block's refinement or pass
+Ready tasks wait in one queue and normally run in the order in which they became ready (oldest
+ready first). Two blocks in flight with the same local block share their channel words, so the
+later block's P1 tasks wait until the earlier block's R has started, and its R waits until the
+earlier block's P2 has started. A P1 of the later block also waits while a load that reached the
+partition before the later block's tone of that quad is not yet written, which happens when the
+load is held for the earlier block until its pass-two read. A waiting task is passed over and the
+oldest ready task that is not waiting runs. The wait on an earlier block ends when it is aborted or
+its slot is given to a new block. A later block's pass one therefore never overtakes the refinement
+of an earlier block of the same local block, and its refinement never overtakes that block's pass
 two. With four lanes each tone of a quad has its own lane, and the lanes run the same program one
 cycle apart. With two lanes each lane takes two tones in turn.
 
@@ -370,7 +377,9 @@ cycle apart. With two lanes each lane takes two tones in turn.
      - 192 (the block's three quads run as one queue entry of 576)
    * - Start of a task
      - 4
-     - 0 when the next task is already queued, 2 when the task that just ended made it ready
+     - 0 when the next task is already queued, 2 when the task that just ended made it ready, plus
+       any wait for an unheld load (at most 17 cycles) and 2 for each dropped task of an aborted
+       block
    * - Quad ready after its last tone reaches the partition's pins
      - 0
      - 14, first step one cycle later
@@ -459,6 +468,16 @@ The partition stamps each tone's arrival and releases it PART_LATENCY cycles lat
 pass two is finished leaves with its LLRs from the vector store. A tone whose pass two is not
 finished leaves as an erasure (192 zero bits with llr_valid high) and counts in ERASURES. Its block
 is then aborted, so the block's remaining tasks are dropped and its held loads are written at once.
+Every queued task belongs to one block instance, so a task of an aborted block is dropped even when
+a new block has taken its slot. A pass one or pass two that is running when its block is aborted
+stops at the end of the quad it is working on (at N = 2, the pair of tones), and a refinement runs
+to its end. From three cycles after the abort such a task makes no access to the stores and the
+refinement writes nothing back, so a held load written at the abort keeps its word. The slot can be
+given to a new block while the task ends.
+
+The release keeps one record for every 16 cycles of the latency, 162 in all, so every tone leaves at
+its time however many tones the partition has in flight (at most PART_LATENCY / 16 + 1 = 162 at the
+minimum spacing).
 A block that is aborted while filling never runs pass two, so each of its tones leaves as an
 erasure at its own release time. The latency never moves.
 
@@ -470,13 +489,17 @@ A load carries both halves of one tone's channel. The partition stages the halve
 tone number that was accepted before the tone entered. Without one it uses the refined channel
 that the same tone of the previous symbol wrote back.
 
-To keep that rule, a load is held when its tone has arrived and the tone's pass-two read has not
-happened. A load that arrives at the partition in the same cycle as its tone counts as after it. A
-held load is written right after the pass-two read, so it lands after the refinement write-back and
-wins. Loads to other words pass a held one, and loads to one word keep their order. A load that is
-not held is written before any later pass-one read. The partition returns a credit when a load is
-written, or when a newer load for the same tone replaces it while it is held. Up to ``CH_CREDITS`` =
-8 loads wait in a partition.
+To keep that rule, a load is held when its tone reached the partition before it, or in the same
+cycle, and that tone's pass-two read has not happened. When the load arrives the partition records
+the blocks in flight that it waits for, and the hold ends at the pass-two read of the tone in each
+of them, or when that block is aborted or its slot is reused, so a later block with the same tone
+uses the load. Held loads wait in the load buffer, one entry for each credit, and are written right
+after the hold ends, so they land after the refinement write-back and win. Loads to other words
+pass a held one. A newer load for the same tone replaces an older one that waits for the same
+blocks, and otherwise is written after it, so loads to one word keep their order. A load that is not
+held is written before any later pass-one read of its word. The partition returns a credit when a
+load is written, or when a newer load for the same tone replaces it before it is written. Up to
+``CH_CREDITS`` = 8 loads wait in a partition.
 
 A hold lasts from the tone's arrival to its pass-two read. The longest hold is B's tone 8 in the
 schedule above, from 320 to 2,408, which is 2,088 cycles at the estimated task lengths. No hold can
@@ -486,8 +509,7 @@ held loads are written then.
 Memory ports
 ------------
 
-Each macro has one port, and requests meet there. The sequencer is the only requester that can
-wait, so it takes the lowest priority.
+Each macro has one port, and requests meet there.
 
 .. list-table::
    :header-rows: 1
@@ -498,14 +520,15 @@ wait, so it takes the lowest priority.
    * - vector store
      - release read, intake write of an arriving vector, sequencer reads and writes
    * - channel store
-     - load writes (unheld loads and held loads after their pass-two read), sequencer reads and the
-       refinement write-back
+     - sequencer reads and the refinement write-back, then load writes
    * - inverse store
      - sequencer only
 
 A release read happens at its fixed cycle. The intake write waits at most one cycle behind it, and
 the sequencer loses at most two cycles in 16 on the vector store. These stalls are part of the
-measured task lengths. None of them is visible at the ports.
+measured task lengths. Loads take the cycles that the sequencer and the refinement leave free. A
+task does not start while a load that is not held has waited three cycles or more, which delays a
+start by at most 17 cycles. None of this is visible at the ports.
 
 While BIST runs, the engine owns every macro port of its partition.
 
@@ -615,8 +638,8 @@ flops asynchronously, which also works while ``tck`` is stopped.
    * - core
      - Drops every tone and load in flight with no output for them, holds ``ch_ready`` low, ignores
        ``tone_valid``, and returns settings and counters to their defaults. BIST done and fail bits
-       are kept. Ring frames that meet it are refused. After it ends the top drops tones until the
-       next tone with tone_first.
+       are kept. Ring frames that meet it are refused unless their access was made. After it ends
+       the top drops tones until the next tone with tone_first.
    * - ring
      - Loses only the frame in flight. Settings live in the core domain and keep their values.
    * - TAP
@@ -625,8 +648,10 @@ flops asynchronously, which also works while ``tck`` is stopped.
 Clock domain crossings
 ----------------------
 
-- Ring to core, by a four-phase request and acknowledge over two-flop synchronizers. The ring side
-  also sees the core reset through a synchronizer.
+- Ring to core, by a four-phase request and acknowledge over two-flop synchronizers. The
+  acknowledge comes with the read data, the error flag and a refused flag, which the core side
+  holds still until the next request. The ring side also sees the core reset through a synchronizer
+  and uses it only to refuse a frame before it raises the request.
 - TAP to core, by the BIST start level, which passes only after it has been seen low since the last
   core reset ended.
 - Core to TAP, by synchronized done bits, which qualify the fail bits.
@@ -669,8 +694,8 @@ at core speed on whole words of all zeros and all ones:
 
 The 256x128 macros take 256 words and the 64x256 macros 64. A mismatch sets the macro's sticky fail
 bit. Done rises when the march has finished. The next start clears done and fail, and a core reset
-clears neither, so after a start the TAP can never read a false pass. A completed march leaves zero in every
-word, so the host reloads the channels after BIST.
+clears neither, so after a start the TAP can never read a false pass. A completed march leaves zero
+in every word, so the host reloads the channels after BIST.
 
 Floorplan
 =========
