@@ -67,7 +67,7 @@ def main():
     parser.add_argument("netlist", help="routed netlist of the top")
     parser.add_argument("--top", default="rewa_eq")
     parser.add_argument("--partitions", type=int, default=8, help="partition copies expected")
-    parser.add_argument("--chains", type=int, default=25, help="scan_out pins per partition")
+    parser.add_argument("--chains", type=int, default=26, help="scan_out pins per partition")
     parser.add_argument("--inject-functional-load", action="store_true",
                         help="hang a flip-flop's D pin on one partition scan_out net first")
     options = parser.parse_args()

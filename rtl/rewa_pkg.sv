@@ -22,7 +22,7 @@ package rewa_pkg;
   localparam int CH_CREDITS = 8;
 
   // Scan
-  localparam int PART_SCAN_CHAINS = 25;
+  localparam int PART_SCAN_CHAINS = 26;
   localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = PARTITIONS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
