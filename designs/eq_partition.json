@@ -78,8 +78,7 @@
       "+test=reset_access",
       "+test=holds",
       "+test=restarts",
-      "+test=overload",
-      "+test=port_ring"
+      "+test=overload"
     ],
     "timescale": "1ns/1ps"
   },

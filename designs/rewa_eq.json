@@ -81,8 +81,7 @@
       "+test=saturation",
       "+test=holds",
       "+test=restarts",
-      "+test=overload",
-      "+test=port_ring"
+      "+test=overload"
     ],
     "timescale": "1ns/1ps"
   },

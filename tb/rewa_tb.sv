@@ -611,6 +611,13 @@ module rewa_tb;
   // Reads with flag bit 0 compare the data under the mask; writes send the data.
   bit script_loaded = 1'b0;
   bit step_ran [256];
+  string script_name = "";
+
+  // A run that plays the cases of another run takes that run's ring script from here on
+  task automatic use_script(input string name);
+    script_name = name;
+    script_loaded = 1'b0;
+  endtask
 
   task automatic load_script();
     string path;
@@ -618,7 +625,7 @@ module rewa_tb;
     foreach (step_ran[i]) begin
       step_ran[i] = 1'b0;
     end
-    path = $sformatf("tests/cases/%s.ring.hex", test_name);
+    path = $sformatf("tests/cases/%s.ring.hex", script_name == "" ? test_name : script_name);
     for (int i = 0; i < SCRIPT_DEPTH; i++) begin
       script[i] = '1;
     end
@@ -1030,11 +1037,20 @@ module rewa_tb;
     run_script(3);
   endtask
 
+  // The channel port and ring cases follow the restarts after a core reset, which returns
+  // settings, counters and CARRIER_BLOCKS to their reset values, so each case file keeps its own
+  // ring script and model timeline.
   task automatic run_restarts();
     power_on();
     run_script(0);
     play("restarts");
     run_script(1);
+    pulse_core_reset(20);
+    use_script("port_ring");
+    run_script(0);
+    play("port_ring");
+    run_script(3);
+    run_write_across_reset();
   endtask
 
   task automatic run_overload();
@@ -1081,14 +1097,6 @@ module rewa_tb;
       end
       repeat (trial % 3) @(posedge ring_clk);
     end
-  endtask
-
-  task automatic run_port_ring();
-    power_on();
-    run_script(0);
-    play("port_ring");
-    run_script(3);
-    run_write_across_reset();
   endtask
 
   // The project's own macro fault test compiles the bench with a faulty macro model.
@@ -1145,7 +1153,6 @@ module rewa_tb;
       "holds": run_holds();
       "restarts": run_restarts();
       "overload": run_overload();
-      "port_ring": run_port_ring();
       "mbist_fault": run_mbist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1109,7 +1109,8 @@ def overload():
 
 def port_ring():
     """An open load whose half 1 falls out of range as CARRIER_BLOCKS shrinks, and ring frames in
-    error that must return their data word."""
+    error that must return their data word. The restarts run of the bench plays these cases after a
+    core reset, since sign-off takes at most twelve runs."""
     run = Run("port_ring", 113)
     carrier = small_carrier(run, blocks=40, settings={"NOISE_VAR": 0x0040, "LLR_SCALE": 0x0030})
     script = run.script
