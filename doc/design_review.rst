@@ -6,7 +6,8 @@ Reviewers who had no part in the plan read it against the requirements and worke
 through it, one looking at ordinary operation, one at limits, errors and mode changes, and one at
 the budgets. A second reading of the plan added cases D12 to D15. Every finding below held for the
 plan and was fixed in it before design work. Testbench runs go by their names (workload, resets,
-loads, registers, mbist, errors, settings, reset_access and saturation). The own checks are the
+loads, registers, mbist, errors, settings, reset_access, saturation, holds, restarts, overload
+and port_ring). The own checks are the
 four-state reset simulation, the floorplan and scan check, the MBIST fault test and flat timing. A
 check that is not written or not yet run says so in its row.
 
@@ -192,7 +193,8 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        take compared the time with the old head entry's take time, which could match by chance
        and release a tone early. The four-state reset check showed it as an unknown queue count.
      - moderate
-     - Fixed: the take waits until the head and its take time have settled.
+     - Fixed: the take waits until the head and its take time have settled. The queue has since
+       been replaced by a delay line (W25).
      - four-state reset simulation (run 022)
    * - W7
      - The flow constraints held the scan paths as multicycles inside one clock, which moved the
@@ -373,3 +375,73 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
        chip's router reaches them from outside, so no window is opened over them.
      - ``make handoff`` on the layouts of run 032 (172 VDD and 173 VSS straps made pins, the
        abstract read back by KLayout with 345 M9 pin shapes)
+
+   * - W20
+     - Release 1.0 decided a load's hold when the load reached the head of its queue and was
+       written. The sequencer's reads had priority on the channel store, so a load accepted one to
+       three cycles before its tone could wait until the tone arrived and was then held, and the
+       block used the old channel.
+     - serious
+     - The hold is decided when the load joins, from the order in which load and tone reached the
+       partition, and a task does not start while an unheld load has waited three cycles.
+     - holds
+   * - W21
+     - A hold entry released at its pass-two read was moved back through the load queue. A newer
+       load for the same word that joined as the move started was written first, and the move
+       then wrote the older word and returned a third credit for two loads.
+     - serious
+     - Held loads stay in their own entry until written, one entry per credit, with no move. A
+       newer load replaces an older one only when both wait for the same blocks, and is otherwise
+       written after it.
+     - holds, restarts
+   * - W22
+     - Two blocks in flight with the same local block (a misplaced tone_first, or a carrier of 3 to
+       6 blocks at the full tone rate) ran their tasks in ready order, so the later block's pass
+       one read the channel before the earlier block's refinement wrote it, and its refinement
+       overwrote the words before the earlier block's pass two. A load kept back for the earlier
+       block must also reach the later block's pass one.
+     - moderate
+     - The later block's pass one waits for the earlier block's refinement and for every load it
+       must read, and its refinement waits for the earlier block's pass two. Waiting tasks are
+       passed over.
+     - restarts (with the load wait tied off, restarts fails on the later block's LLRs)
+   * - W23
+     - A hold lasted while any block instance in flight had the tone arrived and not read, so each
+       newer instance renewed it and read the old channel. At a carrier of one block the held loads
+       lowered ``ch_ready`` for about 8,000 cycles.
+     - serious
+     - Each load records the blocks it waits for when it joins. A later instance never joins that
+       set.
+     - holds, restarts
+   * - W24
+     - Tasks named only their slot. A task of an aborted block that was still queued ran on the
+       block that reused the slot, with that block's tones and channel.
+     - moderate
+     - Queue entries are marked dead when their slot is aborted or given to a new block, and dead
+       entries are dropped. A running task stops at the end of its quad.
+     - overload
+   * - W25
+     - The release kept tones in flight in a queue of 48 entries and dropped a tone that found it
+       full, which never left. A partition can hold 162 tones in flight.
+     - moderate
+     - A delay line of 162 records, one for every 16 cycles of the latency (W6 no longer applies).
+     - overload
+   * - W26
+     - A half 1 that CARRIER_BLOCKS had put out of range after its half 0 was dropped and left the
+       load open for good, so the channel port dropped every later beat.
+     - serious
+     - Only a half 0 is checked against the range. The half 1 of an open load is taken.
+     - port_ring
+   * - W27
+     - A ring read in error lost its data word, and a frame refused by the ring side's late view
+       of a short core reset could still have been written.
+     - moderate
+     - The data word is replaced only for a read that was served. Once the request is raised, only
+       the acknowledge ends the frame, and it carries a refused flag.
+     - port_ring
+   * - W28
+     - The release's delay line was first named ``stage``, which the scan stitcher reads as a
+       synchronizer to keep whole, so one placed chain had 2,457 flops.
+     - minor
+     - The line is named ``delay_line``.
+     - floorplan and scan check of run 033
