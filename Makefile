@@ -281,7 +281,7 @@ scan-d-pins: $(BUILD)/eq_partition/final.def $(BUILD)/rewa_eq/final.def
 # fail on a copy of each with one table row changed.
 MAPS := $(BUILD)/maps
 # The run whose layouts the summaries describe
-MAP_RUN := 031
+MAP_RUN := 033
 MAP_LAYOUTS := $(BUILD)/eq_partition/final.def $(BUILD)/rewa_eq/final.def
 .PHONY: maps check-maps
 
