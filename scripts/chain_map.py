@@ -365,7 +365,8 @@ def summary(run, levels, off_chain):
                             "Lockup latches"], rows), ""]
 
     lines += [heading("Top chains", "="), "",
-              f"Chain k of partition copy p runs from ``scan_in[25p+k]`` to ``scan_out[25p+k]`` and "
+              f"Chain k of partition copy p runs from ``scan_in[{len(partition)}p+k]`` to "
+              f"``scan_out[{len(partition)}p+k]`` and "
               "leaves the partition through a lockup latch next to its ``scan_out`` port. Partition "
               "latches are named by their path in the copy and placed on the top's die.", ""]
     rows = []
