@@ -171,13 +171,13 @@ Top ports
      - both high in shift, both low otherwise
    * - ``scan_in``
      - in
-     - 204
+     - 212
      - shift
      - north
      - one bit per chain (``SCAN_CHAINS``)
    * - ``scan_out``
      - out
-     - 204
+     - 212
      - shift
      - north
      - one bit per chain. Tied low in the RTL and driven after stitching
@@ -518,8 +518,8 @@ Scan ports
 
 In shift mode ``scan_en`` and ``test_mode`` are high, ``core_clk`` and ``ring_clk`` carry the
 tester's 100 MHz shift clock, ``tck`` is held low and the three resets are held high. Chain k runs
-from ``scan_in[k]`` to ``scan_out[k]``. Chains 25p to 25p+24 are the 25 chains of partition p, and
-chains 200 to 203 are the top's. The chain map gives each chain's length, clock domains, lockup
+from ``scan_in[k]`` to ``scan_out[k]``. Chains 26p to 26p+25 are the 26 chains of partition p, and
+chains 208 to 211 are the top's. The chain map gives each chain's length, clock domains, lockup
 latches and first and last flops. A bit leaves ``scan_out[k]`` after as many shift edges as the
 chain has flops, inverted where that number is odd, because every scan flop passes its inverted
 state on and the lockup latches do not invert.
@@ -640,12 +640,12 @@ straight from a flop. There is no combinational path through a partition.
      - as the top ports
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 25
+     - 26
      - ``PART_SCAN_CHAINS`` chains, ``scan_out`` tied low in the RTL
 
 The partition takes a tone or load beat from the third edge that samples ``core_rst_n`` high. It
-sees tones and load beats in the order the top took them. It holds at most
-``CH_CREDITS`` loads, and the top never sends a ninth. The top pipeline takes ``TOP_IN_DEPTH`` + c
+sees tones and load beats in the order the top took them. It holds at most ``CH_CREDITS`` loads,
+and the top never sends a ninth. The top pipeline takes ``TOP_IN_DEPTH`` + c
 cycles to a partition in column c = p div 2 and ``TOP_OUT_DEPTH`` - c back, so PART_LATENCY =
 L - ``TOP_IN_DEPTH`` - ``TOP_OUT_DEPTH``.
 

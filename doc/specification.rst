@@ -670,11 +670,11 @@ Every flop except the reset synchronizers and the TAP is on a scan chain. The TA
 register clocked by ``tck``: the controller itself and the status and start registers of the BIST
 control on its side of the synchronizers, because ``tck`` stays asynchronous to the shift clock.
 Flops become ``SDFHx1`` after the floorplan (QN output only, so chains invert) and are stitched in
-placement order after global placement. There are ``SCAN_CHAINS`` = 8 x 25 + 4 = 204 chains, 25 in
-each partition and four at the top. At the 26,218 partition flops and 4,069 top flops on chains
-that the layout counts, a partition chain holds 1,048 or 1,049 flops and a top chain 1,017 or 1,018,
-so the shortest is 3% below the longest. With 24 partition chains the top's chains came out 7%
-short. No chain has more than 1,200 flops, and every chain of both levels is within 5% of the
+placement order after global placement. There are ``SCAN_CHAINS`` = 8 x 26 + 4 = 212 chains, 26 in
+each partition and four at the top. At the 27,158 partition flops and 4,070 top flops on chains
+that the layout counts, a partition chain holds 1,044 or 1,045 flops and a top chain 1,017 or 1,018,
+so the shortest is 3% below the longest. With 25 partition chains the top's chains came out 6%
+short of the partition's 1,087. No chain has more than 1,200 flops, and every chain of both levels is within 5% of the
 longest. A ``DLLx1`` lockup latch sits wherever a chain changes clock domain. A partition chain
 ends on a flop, and at the top it passes a lockup latch next to its ``scan_out`` pin, clocked like
 the chain's last flop, so the pin changes half a shift period after the edge and the way out of the
