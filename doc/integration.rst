@@ -11,10 +11,12 @@ ports do is specified in Rewa-EQ interface, and the floorplan is derived in Rewa
 section Floorplan. These notes give what the chip needs to place, time, power, start and test the
 block.
 
-Figures come from run 031 (the partition built from commit ``959268e``, the top from commit
-``cadbfdf``) unless a table says otherwise. The release run 032 rebuilt these layouts from commit
-``a4296a3`` line for line, so they hold for release 1.0. Each figure is given once, so a later release run
-replaces it in one place.
+Figures come from run 033, the layouts of both levels built from commit ``8eb6036`` (RTL freeze),
+unless a table or sentence names another run. Sign-off, the hand-off views and the simulations of
+the routed netlists have not yet been run on these layouts, so their figures are still those of
+release 1.0. They come from run 031 and from the release run 032, which rebuilt the run 031 layouts
+from commit ``a4296a3`` line for line. Each figure is given once, so a later release run replaces it
+in one place.
 
 Views
 =====
@@ -114,7 +116,7 @@ order with bit 0 at the south end of the west and east edges and at the west end
 Neighbouring pins alternate between the edge's two layers, about 0.48 um apart. The positions below
 are pin centres read from the routed DEF.
 
-.. list-table:: Signal pins, run 031
+.. list-table:: Signal pins, run 033 (commit ``8eb6036``, RTL freeze)
    :header-rows: 1
    :widths: 13 35 7 8 9 28
 
@@ -148,19 +150,19 @@ are pin centres read from the routed DEF.
      - 36
      - north
      - M5, M7
-     - x 428.124 to 444.944
+     - x 424.284 to 441.104
    * - scan enable
      - ``scan_en`` in
      - 1
      - north
      - M5
-     - x 445.404
+     - x 441.564
    * - scan in
-     - ``scan_in[203:0]``
-     - 204
+     - ``scan_in[211:0]``
+     - 212
      - north
      - M5, M7
-     - x 445.904 to 554.128
+     - x 442.064 to 554.128
    * - core clock
      - ``core_clk``, ``core_rst_n`` in, amid the scan inputs over the middle channel
      - 2
@@ -168,17 +170,17 @@ are pin centres read from the routed DEF.
      - M5
      - x 541.260 and 541.740
    * - scan out
-     - ``scan_out[203:0]``
-     - 204
+     - ``scan_out[211:0]``
+     - 212
      - north
      - M5, M7
-     - x 554.604 to 652.048
+     - x 554.604 to 655.888
    * - TAP and test mode
      - ``tck``, ``tdi``, ``tdo`` out, ``test_mode``, ``tms``, ``trst_n``
      - 6
      - north
      - M5, M7
-     - x 652.524 to 654.928
+     - x 656.364 to 658.768
 
 The block routes signals on M1 to M7 and its supplies on M8 and M9. Over the partitions the top
 uses M7 alone, so the north inputs run about 235 um down to the spine on M7 before their first
@@ -219,7 +221,7 @@ ones ahead of each output. A port register passes when it lies within 5% of the 
 clock's mean arrival (30 ps at least). The partition's figures run from its own clock pin, so a
 register inside a partition sees the top's tree to that pin and then the partition's tree.
 
-.. list-table:: Clock trees after routing, run 031 (flow extraction)
+.. list-table:: Clock trees after routing, run 033 (commit ``8eb6036``, RTL freeze, flow extraction)
    :header-rows: 1
    :widths: 13 10 7 10 22 8 8 22
 
@@ -234,83 +236,83 @@ register inside a partition sees the top's tree to that pin and then the partiti
    * - ``rewa_eq``
      - ``core_clk``
      - SS
-     - 3,965
-     - 468.2 / 490.0 / 504.8
-     - 36.6
+     - 3,966
+     - 489.5 / 501.5 / 519.4
+     - 29.9
      - 537
-     - 476.5 to 501.7, 13.5, 33.9
+     - 494.6 to 511.1, 9.6, 33.9
    * - ``rewa_eq``
      - ``core_clk``
      - FF
-     - 3,965
-     - 317.7 / 333.8 / 344.1
-     - 26.4
+     - 3,966
+     - 332.6 / 344.4 / 363.1
+     - 30.5
      - 537
-     - 324.9 to 344.1, 10.4, 33.9
+     - 337.4 to 354.3, 9.9, 33.9
    * - ``rewa_eq``
      - ``ring_clk``
      - SS
      - 108
-     - 600.1 / 607.4 / 613.0
-     - 12.9
+     - 506.0 / 514.3 / 517.9
+     - 11.9
      - 35
-     - 600.1 to 613.0, 7.4, 400
+     - 506.0 to 517.8, 8.2, 400
    * - ``rewa_eq``
      - ``ring_clk``
      - FF
      - 108
-     - 412.2 / 418.3 / 423.4
-     - 11.2
+     - 341.7 / 348.8 / 352.0
+     - 10.3
      - 35
-     - 412.2 to 423.4, 6.1, 400
+     - 341.7 to 351.1, 7.1, 400
    * - ``rewa_eq``
      - ``tck``
      - SS
      - 199
-     - 212.7 / 219.5 / 227.2
-     - 14.5
+     - 202.1 / 211.0 / 221.2
+     - 19.1
      - 8
-     - 213.0 to 226.7, 7.2, 2,000
+     - 205.3 to 220.8, 9.8, 2,000
    * - ``rewa_eq``
      - ``tck``
      - FF
      - 199
-     - 140.1 / 147.3 / 155.6
-     - 15.5
+     - 132.7 / 140.6 / 151.6
+     - 18.9
      - 8
-     - 140.9 to 155.0, 7.7, 2,000
+     - 134.4 to 151.2, 10.5, 2,000
    * - ``eq_partition``
      - ``core_clk``
      - SS
-     - 26,152
-     - 239.1 / 252.7 / 271.2
-     - 32.1
-     - 600
-     - 241.5 to 262.1, 11.1, 33.9
+     - 27,092
+     - 243.3 / 256.7 / 276.3
+     - 33.0
+     - 598
+     - 245.4 to 271.8, 15.1, 33.9
    * - ``eq_partition``
      - ``core_clk``
      - FF
-     - 26,152
-     - 155.2 / 169.1 / 184.8
-     - 29.6
-     - 600
-     - 157.1 to 184.6, 15.4, 33.9
+     - 27,092
+     - 155.2 / 170.2 / 191.2
+     - 36.0
+     - 598
+     - 160.6 to 191.0, 20.8, 33.9
    * - ``eq_partition``
      - ``ring_clk``
      - SS
      - 75
-     - 232.8 / 233.2 / 233.9
-     - 1.1
-     - 35
-     - 232.8 to 233.8, 0.7, 400
+     - 237.9 / 239.3 / 240.1
+     - 2.2
+     - 34
+     - 237.9 to 240.1, 1.5, 400
    * - ``eq_partition``
      - ``ring_clk``
      - FF
      - 75
-     - 133.1 / 133.6 / 134.4
-     - 1.2
-     - 35
-     - 133.1 to 134.3, 0.7, 400
+     - 125.0 / 126.4 / 127.0
+     - 2.1
+     - 34
+     - 125.0 to 126.8, 1.4, 400
 
 Port budgets
 ------------
@@ -551,15 +553,15 @@ map names the macro behind every fail bit.
 Scan chains
 -----------
 
-There are 204 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 25p to 25p+24 are
-the chains of partition p, and chains 200 to 203 are the top's. Every partition chain leaves
+There are 212 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 26p to 26p+25 are
+the chains of partition p, and chains 208 to 211 are the top's. Every partition chain leaves
 through a lockup latch beside its ``scan_out`` pin, clocked like the chain's last flop, so
 ``scan_out`` changes half a shift period after the rising edge. Each scan flop passes its inverted
 state on, so a chain of odd length inverts, and the latches do not invert. The top's own chains end
 on a flop, so their ``scan_out`` changes just after the rising edge. Rewa-EQ scan chain map gives
-every chain's flops, domains and latches, and list the flops left off the chains.
+every chain's flops, domains and latches, and lists the flops left off the chains.
 
-.. list-table:: Chains, run 031
+.. list-table:: Chains, run 033 (commit ``8eb6036``, RTL freeze)
    :header-rows: 1
    :widths: 24 12 18 46
 
@@ -567,30 +569,30 @@ every chain's flops, domains and latches, and list the flops left off the chains
      - Flops
      - Polarity
      - Domains and lockup latches
-   * - 25p to 25p+17
-     - 1,049
+   * - 26p to 26p+13
+     - 1,045
      - inverting
      - ``core_clk``
-   * - 25p+18 to 25p+23
-     - 1,048
+   * - 26p+14 to 26p+24
+     - 1,044
      - not inverting
      - ``core_clk``
-   * - 25p+24
-     - 1,048
+   * - 26p+25
+     - 1,044
      - not inverting
      - ``ring_clk`` then ``core_clk``, with a lockup latch between them
-   * - 200
+   * - 208 and 209
      - 1,018
      - not inverting
      - ``core_clk``
-   * - 201 and 202
+   * - 210
      - 1,017
      - inverting
      - ``core_clk``
-   * - 203
+   * - 211
      - 1,017
      - inverting
-     - ``core_clk`` then ``ring_clk``, with a lockup latch between them
+     - ``ring_clk`` then ``core_clk``, with a lockup latch between them
 
 The top leaves 204 flops off the chains: the four stages of its two reset synchronizers and the
 200 registers clocked by ``tck``. The shift simulation of the routed netlists of run 031 passed on
@@ -655,8 +657,9 @@ chip. The rest are fixed inside the block and leave nothing for the chip to do.
      - open
      - none, since nothing is seen at the ports
    * - W5
-     - Each MAC lane keeps a whole tone's working set, so a partition has about 132,000 cells
-       against the planned 41,000. This is the partition's open sign-off item.
+     - Each MAC lane keeps a whole tone's working set, so a partition has about 130,000 cells
+       (129,847 after synthesis in run 033) against the planned 41,000. This is the partition's
+       open sign-off item.
      - open
      - area and power stand as measured
    * - W9
