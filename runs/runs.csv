@@ -68,3 +68,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 031-top-grid-build,cadbfdf,rewa_eq,final,8.0,0.0,14.9,21,0,,26139
 032-release,a4296a3,eq_partition,final,0.9,0.0,13.1,4178,0,,151980
 032-release,a4296a3,rewa_eq,final,8.0,0.0,14.9,21,0,,26139
+033-repair-build,8eb6036,eq_partition,synth,,,,,,,129847
+033-repair-build,8eb6036,eq_partition,place,18.4,0.0,2.9,,,,
+033-repair-build,8eb6036,eq_partition,final,6.4,0.0,12.9,,0,,
+033-repair-build,8eb6036,rewa_eq,synth,,,,,,,13031
+033-repair-build,8eb6036,rewa_eq,place,38.2,0.0,10.4,,,,
+033-repair-build,8eb6036,rewa_eq,final,10.5,0.0,13.2,,0,,
