@@ -1,19 +1,19 @@
 name,figure,value
 eq_partition,bench_latency_cycles,2600
 eq_partition,bench_tones_per_us,92.18
-eq_partition,cell_area_um2,22725.5
+eq_partition,cell_area_um2,23043.6
 eq_partition,core_area_um2,55987.4
 eq_partition,die_area_um2,55987.4
-eq_partition,excepted_endpoints,292
+eq_partition,excepted_endpoints,296
 eq_partition,exceptions,11
-eq_partition,hold_slack_ns,0.012756
+eq_partition,hold_slack_ns,0.011325
 eq_partition,max_delays_ns,10.678
 eq_partition,period_ns,0.678
-eq_partition,power_mw,79.0081
-eq_partition,setup_slack_ns,0.005062
-eq_partition,synth_cells,132133
-eq_partition,timed_endpoints,160258
-eq_partition,wire_length_um,1.39903e+06
+eq_partition,power_mw,81.4582
+eq_partition,setup_slack_ns,0.010411
+eq_partition,synth_cells,129838
+eq_partition,timed_endpoints,165897
+eq_partition,wire_length_um,1.37972e+06
 rewa_eq,bench_latency_cycles,2600
 rewa_eq,bench_tones_per_us,92.18
 rewa_eq,cell_area_um2,3611.98
