@@ -445,3 +445,15 @@ the RTL against the plan. Those marked fixed are closed, and the rest stand as o
      - minor
      - The line is named ``delay_line``.
      - floorplan and scan check of run 033
+   * - W29
+     - With 26 scan chains a partition the top has 212 ``scan_in`` and 212 ``scan_out`` pins, and
+       the north pin groups moved outwards (the ring pins by about 4 um west, the TAP pins east).
+       Like every north input, ``ring_in_data[12]`` and ``test_mode`` run about 238 um down to
+       their buffers at the spine, and sign-off reads 0.404 ns at SS on the input of the first
+       and 0.350 ns after the second (limit 0.32 ns). Why these two exceed the margin that
+       release 1.0 kept (0.306 ns at worst) was not analysed: their routes' layers and detours
+       have not been read.
+     - moderate
+     - Open. The routes of the north inputs must be read, and the top laid out and signed off
+       again with the fix.
+     - sign-off electrical check of the top (release run of run 033)

@@ -148,9 +148,53 @@ ps, hold +13.0 ps. The top's power in a run of its own counts only the top's cel
 unless a whole passing run of the partition lies beside it, so its record waits for the release
 run.
 
-The release run (``make signoff THREADS=10 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release RUN=033`` in a
-fresh clone at commit ``80f4112``, whose layouts equal those of the working copy line for line)
-was stopped twice by the machine running out of memory (47 GB): the sign-off process of the
-partition grew to 22.5 GB beside gate-level simulation builds of 8 GB each, and the kernel ended
-it, so both levels gave no verdict. In the first attempt a CI run shared the machine. The third
-attempt runs with 48 GB of swap space and ``SIGNOFF_JOBS=10``.
+The release run (``make signoff THREADS=10 SIGNOFF_FLAGS=--release RUN=033`` in a fresh clone
+at commit ``80f4112``, whose layouts equal those of the working copy line for line) was stopped
+twice by the machine running out of memory (47 GB). The sign-off process of the partition grew to
+22.5 GB beside gate-level simulation builds of 8 GB each, and the kernel ended it, so both levels
+gave no verdict. In the first attempt a CI run shared the machine. The third attempt ran with 48 GB
+of swap space and ``SIGNOFF_JOBS=10`` (12 in run 032), and the partition took 1 h 33 min.
+
+``eq_partition``: ``SIGNOFF PASS eq_partition: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with the record compared on 17 figures.
+
+::
+
+    PASS  slack        54 of 54 items passed       setup +10.4 ps, hold +11.3 ps
+    PASS  mutants      2 of 2 items passed         27 of 30 (bar 26), control 16 of 20 (bar 14)
+    PASS  drc          3 of 3 items passed
+    PASS  power        4 of 4 items passed         81.5 mW
+    PASS  ir           2 of 2 items passed
+    PASS  crossings    10 of 10 items passed
+
+Survivor 3 of the partition's draw keeps one term of the load buffer's pass-one wait at 0. The
+restarts run exercises that wait for one slot and quad only, so the bench misses it, and a run with
+such loads in every slot and quad is owed.
+
+The top's power in a run of its own counts the partitions only when a whole passing run of the
+partition lies beside it. With the partition's release run copied into the working copy's build
+folder, the top's power check ran with ``--record`` to renew its figure before the top's release
+run reached its record check.
+
+``rewa_eq``: the release run started after the partition's and had these results when the
+session ended, with DRC, mutants, power, IR drop, levels and the record still running:
+
+::
+
+    PASS  lock, size, design, structure, placement, parasitics, corners, slack
+    FAIL  electrical   10 of 19 items passed
+          fail slew/func/SS: 2 pins over; worst port_buffer22916/A 0.4038 ns (at most 0.32),
+          rebuffer10291/A 0.3503 ns (at most 0.32)
+
+``port_buffer22916`` is the port buffer of ``ring_in_data[12]`` and ``rebuffer10291`` the buffer
+after ``test_mode``. Both stand at the spine about 238 um below their north pins, as every north
+input does, and with 212 scan pins the north pin groups moved outwards. Their routes were not read
+(Rewa-EQ design review, W29), and the top needs a new layout and sign-off with the fix. The top's
+rows of ``runs/signoff.csv`` stay those of release 1.0 until then.
+
+Not run or open
+---------------
+
+The top is not signed off, so no release is declared for run 033. The hand-off views were written
+by the release run (``make handoff``) but are not a release. Survivor 3 of the partition's draw
+needs a better test.
