@@ -12,10 +12,12 @@ section Floorplan. These notes give what the chip needs to place, time, power, s
 block.
 
 Figures come from run 033, the layouts of both levels built from commit ``8eb6036`` (RTL freeze),
-unless a table or sentence names another run. Sign-off, the hand-off views and the simulations of
-the routed netlists have not yet been run on these layouts, so their figures are still those of
-release 1.0. They come from run 031 and from the release run 032, which rebuilt the run 031 layouts
-from commit ``a4296a3`` line for line. Each figure is given once, so a later release run replaces it
+unless a table or sentence names another run. The partition is signed off on these layouts, the
+top is not (its release run fails the electrical check on two north inputs, Rewa-EQ design review,
+W29), and no hand-off views were written for them. The sign-off figures below are still those of
+release 1.0, from run 031 and from the release run 032, which rebuilt the run 031 layouts from
+commit ``a4296a3`` line for line. The shift and BIST simulations of the routed netlists pass on run
+033 (212 chains over 4,204 shift edges, 72 macros). Each figure is given once, so a later release run replaces it
 in one place.
 
 Views

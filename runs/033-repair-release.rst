@@ -195,6 +195,5 @@ rows of ``runs/signoff.csv`` stay those of release 1.0 until then.
 Not run or open
 ---------------
 
-The top is not signed off, so no release is declared for run 033. The hand-off views were written
-by the release run (``make handoff``) but are not a release. Survivor 3 of the partition's draw
-needs a better test.
+The top is not signed off, so no release is declared for run 033, and no hand-off views were
+written for it. Survivor 3 of the partition's draw needs a better test.
