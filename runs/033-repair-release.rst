@@ -171,10 +171,10 @@ Survivor 3 of the partition's draw keeps one term of the load buffer's pass-one 
 restarts run exercises that wait for one slot and quad only, so the bench misses it, and a run with
 such loads in every slot and quad is owed.
 
-The top's power in a run of its own counts the partitions only when a whole passing run of the
-partition lies beside it. With the partition's release run copied into the working copy's build
-folder, the top's power check ran with ``--record`` to renew its figure before the top's release
-run reached its record check.
+The top's power check in a run of its own (``--only power``) read 12.1 mW, the top's own cells,
+also with the partition's passing release run copied into the working copy's build folder, so the
+top's power record was not renewed. Whether the top's whole run counts the partitions was not seen,
+since that run did not reach its power check before the session ended.
 
 ``rewa_eq``: the release run started after the partition's and had these results when the
 session ended, with DRC, mutants, power, IR drop, levels and the record still running:
