@@ -144,9 +144,8 @@ Sign-off runs with ``--record`` on these layouts renewed the record of figures. 
 (bench, size, placement, routing, power, slack, exceptions, constrained, sdc) every check passed:
 setup +10.4 ps, hold +11.3 ps, 129,838 cells, 81.5 mW. The first power check ran out of memory
 beside other jobs and passed when run again alone. At the top the same checks passed: setup +6.2
-ps, hold +13.0 ps. The top's power in a run of its own counts only the top's cells (12.1 mW)
-unless a whole passing run of the partition lies beside it, so its record waits for the release
-run.
+ps, hold +13.0 ps. The top's power in a run of its own counts only the top's cells (12.1 mW),
+so the top's rows of the record were not committed.
 
 The release run (``make signoff THREADS=10 SIGNOFF_FLAGS=--release RUN=033`` in a fresh clone
 at commit ``80f4112``, whose layouts equal those of the working copy line for line) was stopped
