@@ -458,9 +458,9 @@ power-up:
    with ``tone_first``.
 
 A core reset returns the settings to their reset values, so step 4 follows every core reset. A ring
-frame that meets a core reset returns refused (status 2), and the host sends it again. After a core
-reset or a BIST run the tone port drops tones until the next ``tone_first``, and the channel store
-must be loaded again before the LLRs are used.
+frame that meets a core reset returns refused (status 2) or done, and the host sends a refused one
+again. After a core reset or a BIST run the tone port drops tones until the next ``tone_first``,
+and the channel store must be loaded again before the LLRs are used.
 
 Registers to program
 --------------------

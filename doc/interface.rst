@@ -309,8 +309,8 @@ raised its request, the frame ends only with the acknowledge, which tells whethe
 made or the request was refused. The core side refuses every request that it sees while the core
 domain is in reset, and every request that is still high when the reset ends, because it takes a
 request only once it has seen the request low after the reset. A node that already sees the core
-domain in reset returns the frame refused without raising its request. A refused frame has made no
-access, and a frame that made its access never returns refused.
+domain in reset returns the frame refused without raising its request. A refused read or write has
+made no access, and one that made its access never returns refused.
 
 Top registers (hop 0)
 ---------------------
@@ -748,13 +748,14 @@ the order is free and what stays defined.
      - The start level falls and the test is aborted with done low. The macros return to the
        datapath and the tone port waits for tone_first.
    * - A ring access during a core reset
-     - The frame leaves refused (status 2), or done if the core had acknowledged before the reset.
-       A refused frame has made no access. Registers written before the reset hold their reset
-       values when it ends. A frame that
-       reaches its node after the node has seen the reset end is served as usual, even if it was
-       sent before the reset, so a broadcast can leave with only some partitions written. The host
-       rewrites every setting after a core reset. A frame whose node has not yet seen the reset
-       end, at most three ring cycles after it, is still refused. The host repeats refused frames.
+     - A read or write leaves refused (status 2), with no access made, or done, with its access
+       made either before the reset, which the reset undoes, or after it, where it stays in effect.
+       A broadcast does this in each partition, so it can leave refused or done with only some
+       partitions written. A frame that reaches its node after the node has seen the reset end is
+       served as usual, even if it was sent before the reset, so a broadcast can leave with only
+       some partitions written. The host rewrites every setting after a core reset. A frame whose
+       node has not yet seen the reset end, at most three ring cycles after it, is still refused.
+       The host repeats refused frames.
    * - A ring reset while a frame is in the ring
      - The frame is lost and does not leave. A write in it may or may not have taken effect, and the
        host repeats it. The ring side raises a new request only after it sees the acknowledge low.

@@ -638,8 +638,10 @@ flops asynchronously, which also works while ``tck`` is stopped.
    * - core
      - Drops every tone and load in flight with no output for them, holds ``ch_ready`` low, ignores
        ``tone_valid``, and returns settings and counters to their defaults. BIST done and fail bits
-       are kept. Ring frames that meet it are refused unless their access was made. After it ends
-       the top drops tones until the next tone with tone_first.
+       are kept. A ring read or write that meets it returns refused, with no access made, or done,
+       with its access made before the reset, which undoes it, or after it; a broadcast can return
+       either with only some partitions written. After it ends the top drops tones until the next
+       tone with tone_first.
    * - ring
      - Loses only the frame in flight. Settings live in the core domain and keep their values.
    * - TAP
