@@ -914,6 +914,8 @@ module rewa_tb;
     run_script(0);
     play("loads");
     run_script(1);
+    play("loads_same_word");
+    run_script(2);
   endtask
 
   task automatic run_registers();
@@ -1062,6 +1064,8 @@ module rewa_tb;
     run_script(1);
     play("overload_release");
     run_script(2);
+    play("overload_late");
+    run_script(3);
   endtask
 
   // A write of CARRIER_BLOCKS meets a short core reset that starts 20 to 24 core cycles after the

@@ -640,7 +640,28 @@ def loads():
 
     between = run.close(stream)
     run.read_counters(1, between, ("HELD_LOADS", "CH_ERRORS"))
+    loads_same_word(run, carrier)
     return run
+
+
+def loads_same_word(run, carrier):
+    """Two loads for one tone in turn through the same load buffer entry: held loads for tones 84
+    to 87 fill entries 0 to 3 of partition 7, then two loads for tone 95 come before that tone, the
+    second after the first was written. Block 7 must use the second."""
+    stream = run.stream("loads_same_word")
+    stream.load_all(carrier, 0)
+    start = 256
+    stream.symbol(carrier, start)
+    block = 7 * TONES_PER_BLOCK
+    fourth = start + (block + 3) * SPACING
+    for index in range(4):
+        number = block + index
+        stream.load(fourth + 2 + 2 * index, number, carrier.load_word(number, HELD_DRIFT), "held")
+    last = block + TONES_PER_BLOCK - 1
+    for offset in (24, 64):
+        stream.load(fourth + offset, last, carrier.load_word(last, HELD_DRIFT))
+    between = run.close(stream)
+    run.read_counters(2, between, ("HELD_LOADS", "CH_ERRORS"), partitions=(7,))
 
 
 def registers():
@@ -1150,7 +1171,70 @@ def overload():
     stream.tolerate(0, cycle + LATENCY)
     between = run.close(stream)
     run.read_counters(2, between, TOP_ERRORS)
+    overload_late(run, between)
     return run
+
+
+# Gaps between tone 10 and tone 11 of the late blocks, for a first erasure at tone 8, 4 or 0. In
+# the model's schedule, with the next late block following at once, tone 8 is the first to miss
+# its release for gaps from 1,260 to 1,390 cycles, tone 4 from 1,400 to 1,530, and tone 0 from
+# 1,540 on (1,880 for the last block, which nothing follows). The gaps lie in the middle of those
+# windows, or 80 cycles into the last, so that the RTL's task lengths may differ from the plan's.
+LATE_GAPS = {8: 1320, 4: 1460, 0: 1620}
+LATE_LAST_GAP = 1960
+
+
+def overload_late(run, between):
+    """Blocks of partition 0 whose tone 11 comes late, so that pass two misses the release of tone
+    8, 4 or 0 in each of the five slots. Each such tone must leave as an erasure although an earlier
+    block of its slot left data in its vector store word."""
+    run.script.write(2, 0, TOP["CARRIER_BLOCKS"], 1)
+    run.model.set_carrier_blocks(1, between)
+    # The overload before leaves an erasure count that the RTL's task lengths decide
+    run.script.write(2, 1, PARTITION["ERASURES"], 0)
+    run.model.clear_counter(between, 0, "ERASURES")
+    one = Carrier(1, run.generator)
+    stream = run.stream("overload_late")
+    stream.erasures_expected = True
+    stream.load_all(one, 0)
+
+    # Five complete blocks, one in each slot, write every word of the slots first. Blocks of one
+    # local block wait for each other's tasks, so they are 1,192 cycles apart.
+    cycle = 64
+    fills = []
+    for _ in range(5):
+        fills.append(cycle)
+        stream.symbol(one, cycle)
+        cycle += 1192
+
+    # Five late blocks for each first erasure, in slot order. Those with tone 8 come first, because
+    # their pass two writes the words of quads 0 and 1 that the later ones find.
+    starts = []
+    targets = [index for index in (8, 4, 0) for _ in range(5)]
+    for number, index in enumerate(targets):
+        gap = LATE_LAST_GAP if number == len(targets) - 1 else LATE_GAPS[index]
+        starts.append(cycle)
+        stream.symbol(one, cycle, count=TONES_PER_BLOCK - 1)
+        stream.tone(cycle + (TONES_PER_BLOCK - 2) * SPACING + gap, False, one.tone_word(TONES_PER_BLOCK - 1))
+        cycle += (TONES_PER_BLOCK - 1) * SPACING + gap
+    between = run.close(stream)
+
+    # The complete blocks must leave no erasure, and every late block must meet its first erasure
+    # where its gap is meant to put it
+    erasures = {}
+    for tone in run.model.trace():
+        if not tone.dropped and stream.base <= tone.cycle < stream.base + stream.end:
+            entry = erasures.setdefault(id(tone.context), [None, []])
+            if tone.index == 0:
+                entry[0] = tone.cycle - stream.base
+            if tone.erasure:
+                entry[1].append(tone.index)
+    firsts = {start: min(indices, default=None) for start, indices in erasures.values()}
+    for start, index in list(zip(fills, [None] * len(fills))) + list(zip(starts, targets)):
+        if firsts.get(start, "missing") != index:
+            raise SystemExit(f"overload_late: the block from {start} has its first erasure at tone "
+                             f"{firsts.get(start, 'missing')}, not at {index}")
+    run.read_counters(3, between, TOP_ERRORS + ("ERASURES",), partitions=(0,))
 
 
 def port_ring():
