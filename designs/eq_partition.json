@@ -76,6 +76,7 @@
       "+test=errors",
       "+test=settings",
       "+test=reset_access",
+      "+test=saturation",
       "+test=holds",
       "+test=restarts",
       "+test=overload"
