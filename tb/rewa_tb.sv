@@ -967,18 +967,34 @@ module rewa_tb;
     set_scan_setup(1'b0, 1'b1, "after traffic");
   endtask
 
+  localparam int MARCH_ACCESSES = 10 * 256;
+
   task automatic run_mbist();
     logic [79:0] status;
+    realtime start_time;
+    real early_cycles;
 
     power_on();
     run_script(0);
 
-    // BIST on all macros
+    // BIST on all macros. The march makes ten passes of 256 accesses, so no done bit can be set
+    // within 2,560 core cycles of the start's update; the first read captures well inside that.
     set_mbist_start(1'b1);
+    start_time = u_tap.update_time;
     u_tap.idle(2);
     @(negedge core_clk);
     if (ch_ready !== 1'b0) begin
       fail("ch_ready is high while BIST runs");
+    end
+    read_mbist_status(status);
+    early_cycles = (u_tap.capture_time - start_time) / core_period_ns;
+    $display("first MBIST_STATUS read captured %0.0f core cycles after the start", early_cycles);
+    if (early_cycles >= MARCH_ACCESSES) begin
+      fail($sformatf("the first MBIST_STATUS read captured %0.0f core cycles after the start, too late to see the march running",
+                     early_cycles));
+    end else if (status[79:72] !== 8'h00) begin
+      fail($sformatf("MBIST done bits %b %0.0f core cycles after the start, before ten passes of 256 accesses",
+                     status[79:72], early_cycles));
     end
     wait_mbist_done(status);
     if (status[71:0] !== 72'd0) begin

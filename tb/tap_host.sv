@@ -18,6 +18,10 @@ module tap_host (
 
   int errors = 0;
 
+  // When the last data register scan captured and when it updated
+  realtime capture_time;
+  realtime update_time;
+
   initial begin
     trst_n = 1'b0;
     tms = 1'b1;
@@ -96,11 +100,16 @@ module tap_host (
     step(1'b1);
     step(1'b0);
     step(1'b0);
+    capture_time = $realtime;
     for (int i = 0; i < width; i++) begin
       step_sample(i == width - 1, data_in[i], data_out[i]);
     end
     step(1'b1);
-    step(1'b0);
+    @(negedge tck);
+    update_time = $realtime;
+    tms <= 1'b0;
+    tdi <= 1'b0;
+    @(posedge tck);
   endtask
 
   task automatic load_instruction(input logic [3:0] instruction);
