@@ -107,8 +107,9 @@ levels and every check of the project's own passes on the same layouts. In the t
 crossings failed on a stale entry of the configuration, now removed, and a full disk stopped DRC,
 IR drop and the mutant check, which then ran again in a run of their own (the record of run 034).
 The top's open check is a fault of the sign-off command, whose mutant proofs can't run at the
-top's size. Run 035 extended the bench on the same layouts (commit ``231e94a``): the partition's
-release run passed again, and the top's mutant check catches 25 of 30 (bar 26).
+top's size. Run 035 extended the bench on the same layouts: the partition's release run passed
+again at commit ``231e94a``, and at commit ``79ff7b3`` the top's mutant check catches 25 of 30
+(bar 26).
 
 Pins
 ====
