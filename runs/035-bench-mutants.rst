@@ -17,6 +17,9 @@ identical to those of run 034 at both levels.
   sections Runs and Mutants, describes both (commit ``4a93461``).
 - The partition's design file listed eleven of the twelve bench runs and left out saturation,
   which catches the partition's control survivor 94 (commit ``231e94a``).
+- The mbist run now reads MBIST_STATUS once right after the start and requires no done bit there,
+  which catches the top's control survivor 106, a march that ends after its first element
+  (commit ``79ff7b3``).
 
 Checks on copies of the RTL
 ---------------------------
@@ -56,6 +59,10 @@ netlist of run 034 built into the new bench with sign-off's own command lines.
    * - sign-off's control mutant 94 (partition, run 034)
      - saturation
      - fails: "partition 3 HELD_LOADS returned 01d2, expected ffff" (11 s of CPU)
+   * - sign-off's control mutant 106 (top, run 034), bench of ``79ff7b3``
+     - mbist
+     - fails: "MBIST done bits 00100000 914 core cycles after the start, before ten passes of 256
+       accesses"; passes with no mutant (5.2 s of CPU each)
 
 On the RTL the loads run took 1.9 to 2.0 s of CPU before and after the change, and the overload
 run 2.2 to 2.4 s before and 2.9 to 3.0 s after, measured one after the other on this machine.
@@ -87,7 +94,16 @@ machine ran the other CI steps beside them.
      - 25 caught (2 and 7 now caught), survivors 1, 3, 4, 14 and 18
      - 14 caught, survivors 92, 95, 96, 101, 106 and 107
 
-In CI the top's mutant proofs did not get as far as in run 034: the step that builds their model
+``.ci/run`` from a clean clone of commit ``79ff7b3``, which adds the mbist run's check, passed in
+56 min 20 s (3,380 s) while the partition's release run (stopped after 25 minutes, see below) and
+then its gate simulation shared the machine: layout 1,740 s, function runs 2,157 s (partition)
+and 3,354 s (top), every step passing. The partition's function check gave the same figures as at
+``231e94a``. The top's mutant check caught 25 of 30 and 15 of 20 in control logic (106 now
+caught), with survivors 1, 3, 4, 14 and 18 and, in control logic, 92, 95, 96, 101 and 107. The
+bench noted 78 s for the runs together on the loaded machine. The layouts' DEFs were again
+identical to run 034's.
+
+In CI at ``231e94a`` the top's mutant proofs did not get as far as in run 034: the step that builds their model
 was killed for memory after about eight minutes (the kernel's log names yosys at 20 GB), while
 the partition's function run and the early runs ran beside it.
 
@@ -130,18 +146,28 @@ mutant check for its first minutes and beside the top's gate simulation for six 
 The figures equal run 034's record (setup +10.4 ps, hold +11.3 ps, 81.46 mW), which the record
 check compared. The mutant survivors are 29 (all modules) and 98, 99 and 110 (control logic), as
 in CI. An earlier start of this run was stopped after ten minutes, when it and the top's mutant
-check together filled the memory and the swap; every check it had reached had passed.
+check together filled the memory and the swap; every check it had reached had passed. A release
+run of the partition at ``79ff7b3`` was started beside CI and stopped after 25 minutes, because the
+two together filled the memory and the swap; the checks it had reached (lock, design, size,
+placement, structure, grid, equiv) had passed. The partition's gate simulation at ``79ff7b3`` ran
+in its own run instead (below).
 
-The top's gate simulation
--------------------------
+Gate simulations
+----------------
 
-``signoff run signoff/rewa_eq.toml --only gatesim -j 5`` on the same clone passed 24 of 24 items
-in 358 s: each of the twelve runs, the new streams included, on the top's synthesized netlist and
-on its final netlist.
+``signoff run signoff/rewa_eq.toml --only gatesim -j 5`` on a clean clone passed 24 of 24 items,
+each of the twelve runs on the top's synthesized netlist and on its final netlist: in 358 s at
+``231e94a`` and in 429 s at ``79ff7b3``. The partition's gate simulation at ``231e94a`` passed
+within its release run (24 of 24, above). At ``79ff7b3`` it ran on its own
+(``signoff run signoff/eq_partition.toml --only gatesim -j 6``) and passed 24 of 24 items in
+4,284 s (71 min 33 s), with CI's last steps sharing the machine for its first 17 minutes and the
+top's gate simulation for 7 more.
 
 Not run
 -------
 
 The top's other sign-off checks were not run again: they read the layouts, the constraints and the
 limits, none of which changed, and the top's bench, coverage and mutant checks ran in CI. The
-record of run 034 holds them.
+record of run 034 holds them. The partition's release run was not repeated at ``79ff7b3``, whose
+only change is the mbist run's added read; CI's function checks and the gate simulation cover the
+bench there.
